@@ -1,0 +1,88 @@
+Meghna-SFD verification
+=======================
+
+The design is checked against the Python model in ``model/``, which is bit-exact to the arithmetic and exact in the
+reports, their order and the cycle in which each one leaves. The model writes each test case into ``tests/cases/NAME/``,
+and the self-checking testbench ``tb/meghna_sfd_tb.sv`` plays the case into the design and compares what comes out.
+
+Cycle numbering in a case
+-------------------------
+
+The testbench numbers ``clk`` cycles from 0, the cycle that starts at the first rising edge of ``clk``. The rising edges
+of ``axi_clk`` coincide with the rising edges of even-numbered ``clk`` cycles. The testbench drives every input for cycle
+n after the rising edge that starts it and before the falling edge, so each input is stable across the edge that ends the
+cycle. Both clocks are generated in one process with blocking assignments, so that the two domains see one edge.
+
+Case files
+----------
+
+Every file is hexadecimal text for ``$readmemh``, one entry a line. A case may leave out a file that it does not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - entry
+     - fields
+   * - ``length.hex``
+     - one 32-bit word
+     - the number of cycles to play
+   * - ``stimulus.hex``
+     - one 32-bit word a cycle, from cycle 0
+     - 31 ``sym_valid``, 30 ``rpt_ready``, 29 ``rst_n``, 28 ``axi_rst_n``, 26:24 ``sym_tag``, 15:8 ``sym_i``,
+       7:0 ``sym_q``
+   * - ``axi.hex``
+     - one 128-bit word an access, in order
+     - 127:96 start cycle (even), 95 write, 91:80 address, 79:48 write data or expected read data, 47:44 strobes,
+       41:40 expected response, 31:0 0
+   * - ``reports.hex``
+     - one 96-bit word a report, in order
+     - 95:64 the cycle in which the report leaves, 63:0 the report
+
+An access starts in its start cycle. The testbench raises ``awvalid`` and ``wvalid`` (or ``arvalid``) in that cycle, holds
+them until the handshake, holds ``bready`` and ``rready`` high, and compares the response and the read data. The model
+places accesses at least 8 cycles apart, so each one finds the slave idle.
+
+The testbench ends a case at cycle ``length``. It fails when a report differs from the next expected one, leaves in
+another cycle, or when an expected report is missing, or when any port rule below is broken.
+
+Port rules checked in every run
+-------------------------------
+
+- ``sym_ready`` is low exactly while the core is in reset, as the reset timing in the specification gives it.
+- ``rpt_valid`` is low while the core is in reset; a presented report holds until it leaves.
+- AXI valid and ready outputs are low while the AXI domain is in reset; responses follow the timing of the interface.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``test=workload``
+     - eight carriers at 34 Msym/s in aggregate, with detections, tracking and FI; prints ``FIGURE block_cycles``,
+       ``FIGURE block_offsets`` and ``FIGURE detect_latency_cycles``
+   * - ``test=single_carrier``
+     - all 34 Msym/s on one carrier; prints the cycles per offset as ``FIGURE single_carrier_block_cycles``
+   * - ``test=backpressure``
+     - ``rpt_ready`` low for over 3,000 cycles with a fast locked carrier: credits, lost tracking and FI jobs, loss reports
+   * - ``test=core_reset``
+     - ``rst_n`` alone in mid-traffic, and a symbol in the first cycle after it ends
+   * - ``test=axi_reset``
+     - ``axi_rst_n`` alone in mid-traffic, and an AXI access in the first cycle after it ends
+   * - ``test=config``
+     - SOSF index, threshold and enables written during a search
+   * - ``test=tracking``
+     - lock, misses, lock loss and reacquisition
+   * - ``test=fi_values``
+     - every FI value
+   * - ``test=fi_meets_block``
+     - an FI report and a block report generated in the same cycle
+   * - ``test=registers``
+     - the register map, strobes and SLVERR cases
+
+``block_cycles`` is measured from the BLOCKS register, read twice in the steady state of the workload run.
+``detect_latency_cycles`` is the cycle in which a block report leaves minus its stamp, taken over block reports during
+which ``rpt_ready`` was high from 16 cycles before the stamp; every such report must give the same value.
