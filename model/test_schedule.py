@@ -1,0 +1,281 @@
+"""Schedule, credit and report tests of the model"""
+
+import numpy as np
+import pytest
+
+import cases
+from sfd_model import (ADDRESS_BLOCKS, ADDRESS_ENABLE, ADDRESS_ID, ADDRESS_SKIPPED, ADDRESS_STATUS, CLASS_BLOCK,
+                       CLASS_FI, CLASS_LOSS, REPORT_DETECT, REPORT_FI, REPORT_LOSS, REPORT_TRACK, RESPONSE_SLVERR,
+                       SfdModel, report_type)
+from waveform import CarrierSignal, CaseBuilder, regular_cycles
+
+REPORT_CLASS = {REPORT_DETECT: CLASS_BLOCK, REPORT_TRACK: CLASS_BLOCK, REPORT_FI: CLASS_FI, REPORT_LOSS: CLASS_LOSS}
+
+
+def one_carrier_case(length, period, bin_index=2, superframes=(), carrier=5, seed=1):
+    builder = cases.start_case("test", length)
+    cycle = builder.configure(cases.FIRST_AXI, {carrier: (61, 1500)}, 1 << carrier, cases.DETECT_DEFAULT)
+    rng = np.random.default_rng(seed)
+    signal = cases.make_signal(rng, 61, bin_index, fi_amplitude=cases.FI_STRONG)
+    for position in superframes:
+        signal.add(position, 9)
+    cases.play_signal(builder, carrier, signal, regular_cycles(cycle + 20, period, length // period), rng)
+    return builder
+
+
+def word_counts(builder, carrier):
+    """W in every cycle, counted from the symbols accepted three cycles before"""
+    stimulus = builder.stimulus
+    accepted = (stimulus.valid == 1) & (stimulus.tag == carrier)
+    symbols = np.concatenate(([0, 0, 0], np.cumsum(accepted)))[:builder.length]
+    return symbols // 4
+
+
+@pytest.fixture(scope="module")
+def backpressure():
+    builder = cases.build_backpressure(9, cases.SEEDS["backpressure"])
+    return builder, SfdModel(9).run(builder.stimulus, builder.accesses)
+
+
+@pytest.mark.parametrize("bin_index", range(5))
+def test_sosf_detected_at_its_position_and_bin(bin_index):
+    builder = one_carrier_case(30_000, 8, bin_index, superframes=(700,), seed=10 + bin_index)
+    result = SfdModel(9).run(builder.stimulus, builder.accesses)
+    detections = [report.data for report in result.reports if report_type(report.data) == REPORT_DETECT]
+    assert len(detections) == 1
+    assert (detections[0] >> 31) & 0xFFFFFF == 700
+    assert (detections[0] >> 55) & 7 == bin_index
+    fi = [report.data for report in result.reports if report_type(report.data) == REPORT_FI]
+    assert len(fi) == 1 and (fi[0] >> 28) & 0xFFFFFF == 700
+    assert (fi[0] >> 52) & 0x3F == 9
+
+
+@pytest.mark.parametrize("lanes", (8, 9, 10))
+def test_jump_rule(lanes):
+    builder = one_carrier_case(40_000, 4)
+    builder.read(39_000, ADDRESS_SKIPPED)
+    result = SfdModel(lanes).run(builder.stimulus, builder.accesses)
+    words = word_counts(builder, 5)
+    assert len(result.jumps) >= 3
+    for cycle, _, old, new in result.jumps:
+        assert words[cycle] - (old >> 2) == 249
+        assert new == 4 * words[cycle] - lanes - 269
+        assert (new + lanes + 268) // 4 == words[cycle] - 1
+    skipped = sum(new - old for cycle, _, old, new in result.jumps if cycle < 39_003)
+    assert result.accesses[-1].expected_data == skipped
+    for cycle, kind, _, position in result.starts:
+        assert kind == "acquire"
+        assert (position + lanes + 268) // 4 < words[cycle]
+        assert words[cycle] - (position >> 2) <= 248
+
+
+@pytest.mark.parametrize("lanes", (8, 9, 10))
+def test_block_rate_and_stalls(lanes):
+    builder = one_carrier_case(20_000, 4)
+    result = SfdModel(lanes).run(builder.stimulus, builder.accesses)
+    starts = [cycle for cycle, _, _, _ in result.starts]
+    spacing = np.diff(starts[5:])
+    assert spacing.min() >= 72
+    span = {8: 70, 9: 71, 10: 71}[lanes]
+    assert 71 < spacing.mean() < span + 1 + 6
+
+
+def test_credits_stay_within_bounds(backpressure):
+    builder, result = backpressure
+    assert result.credit_trace.min() == 0 and result.credit_trace.max() == 8
+    assert result.credit_trace[-1] >= 6
+
+    # Rebuild the credit count from the events alone
+    events = np.zeros(builder.length + 1, dtype=np.int64)
+    for cycle, _, _, _ in result.starts:
+        events[cycle] -= 1
+    for report in result.reports:
+        events[report.left] += 1
+        if report_type(report.data) == REPORT_LOSS:
+            events[report.generated] -= 1
+    for cycle, kind, _, _, outcome in result.decisions:
+        if outcome in ("discarded", "estimate", "quiet"):
+            events[cycle] += 1
+    rebuilt = 8 + np.cumsum(events)[:builder.length]
+    assert np.array_equal(rebuilt, result.credit_trace)
+
+    # No job or loss report starts without a free credit
+    for cycle, _, _, _ in result.starts:
+        assert result.credit_trace[cycle - 1] > 0
+    for report in result.reports:
+        if report_type(report.data) == REPORT_LOSS:
+            assert result.credit_trace[report.generated - 1] > 0
+
+
+def test_losses_reported(backpressure):
+    builder, result = backpressure
+    reasons = {reason for _, _, _, _, reason in result.losses}
+    assert {"dropped", "replaced", "miss"} <= reasons
+    for cycle, carrier, kind, position, reason in result.losses:
+        first = (position + 270) // 4 if kind == "fi" else position // 4
+        if reason != "replaced":
+            assert word_counts(builder, carrier)[cycle] - first == 249
+    lost = {("track", c): 0 for c in range(8)}
+    lost.update({("fi", c): 0 for c in range(8)})
+    for _, carrier, kind, _, _ in result.losses:
+        lost[(kind, carrier)] += 1
+    reported = {key: 0 for key in lost}
+    for report in result.reports:
+        if report_type(report.data) == REPORT_LOSS:
+            kind = "fi" if (report.data >> 57) & 1 else "track"
+            reported[(kind, report.carrier)] += (report.data >> 49) & 0xFF
+    assert any(lost[("track", c)] for c in range(8))
+    for key, count in lost.items():
+        assert reported[key] <= count
+        assert count - reported[key] <= 1
+
+
+def check_report_order(result, ready):
+    """Every presented report is the first waiting one by class, then by age, and leaves at the first ready"""
+    reports = sorted(result.reports, key=lambda report: report.presented)
+    for index, report in enumerate(reports):
+        assert report.presented > report.generated
+        assert ready[report.left] and not ready[report.presented:report.left].any()
+        if index:
+            assert report.presented > reports[index - 1].left
+        for later in reports[index + 1:]:
+            if later.generated < report.presented:
+                rank = (REPORT_CLASS[report_type(report.data)], report.generated)
+                assert rank <= (REPORT_CLASS[report_type(later.data)], later.generated)
+
+
+def test_report_order(backpressure):
+    builder, result = backpressure
+    check_report_order(result, builder.stimulus.ready)
+    waiting = [report for report in result.reports if report.generated < 34_000 <= report.left]
+    assert len(waiting) >= 6
+
+
+def test_block_report_before_fi_report():
+    builder, result = cases.search_fi_meets_block(9, cases.SEEDS["fi_meets_block"])
+    check_report_order(result, builder.stimulus.ready)
+    cycle = cases.meets(result)
+    block = next(report for report in result.reports
+                 if report.generated == cycle and report_type(report.data) in (REPORT_DETECT, REPORT_TRACK))
+    fi = next(report for report in result.reports
+              if report.generated == cycle and report_type(report.data) == REPORT_FI)
+    assert block.left == cycle + 1 == block.stamp_cycle + 40
+    assert fi.left == cycle + 2
+
+
+def test_fixed_latencies():
+    builder = one_carrier_case(30_000, 8, 3, superframes=(700, 2200))
+    result = SfdModel(9).run(builder.stimulus, builder.accesses)
+    blocks = [report for report in result.reports if report_type(report.data) in (REPORT_DETECT, REPORT_TRACK)]
+    fi = [report for report in result.reports if report_type(report.data) == REPORT_FI]
+    assert len(blocks) >= 2 and len(fi) >= 1
+    assert all(report.left - report.stamp_cycle == 40 for report in blocks)
+    assert all(report.left - report.stamp_cycle == 160 for report in fi)
+    assert all(report.data & 0xFFFF == (report.stamp_cycle - result.reset_exits[0]) & 0xFFFF
+               for report in result.reports)
+
+
+def test_enable_seen_four_cycles_after_access():
+    builder = CaseBuilder("enable", 400)
+    builder.reset_core(0, 8)
+    builder.reset_axi(0, 8)
+    builder.write(100, ADDRESS_ENABLE, 0x01)
+    symbols = np.ones((20, 2), dtype=np.int64)
+    builder.play(0, symbols, np.arange(96, 116))
+    model = SfdModel(9)
+    model.run(builder.stimulus, builder.accesses)
+    assert model.carriers[0].symbols == 116 - 103
+
+
+def test_reset_timing():
+    builder = CaseBuilder("resets", 200)
+    builder.reset_core(0, 8)
+    builder.reset_axi(0, 8)
+    builder.reset_core(100, 120)
+    builder.read(12, ADDRESS_ID)
+    builder.read(100, ADDRESS_BLOCKS)
+    builder.read(110, ADDRESS_STATUS)
+    builder.read(118, ADDRESS_STATUS)
+    builder.read(126, ADDRESS_STATUS)
+    result = SfdModel(9).run(builder.stimulus, builder.accesses)
+    assert result.reset_exits == [10, 122]
+    responses = [(access.expected_data, access.expected_response) for access in result.accesses]
+    assert responses == [(0x53460109, 0), (0, RESPONSE_SLVERR), (1, 0), (1, 0), (0, 0)]
+
+    # The first AXI cycle out of reset is cycle 12; an access that starts before it meets the reset
+    early = CaseBuilder("early", 100)
+    early.reset_axi(0, 8)
+    early.read(10, ADDRESS_ID)
+    with pytest.raises(AssertionError):
+        SfdModel(9).run(early.stimulus, early.accesses)
+
+
+def test_register_map():
+    builder = cases.build_registers(9, cases.SEEDS["registers"])
+    result = SfdModel(9).run(builder.stimulus, builder.accesses)
+    reads = {}
+    for access in result.accesses:
+        reads.setdefault((access.note, access.write, access.address), []).append(
+            (access.expected_data, access.expected_response))
+    assert reads[("reset value", False, 0x000)] == [(0x53460109, 0)]
+    assert reads[("reset value", False, 0x008)] == [(0x380, 0)]
+    assert reads[("reset value", False, 0x104)] == [(612540, 0)]
+    assert reads[("reset value", False, 0x00C)] == [(0, 0)]
+    strobed = [access.expected_data for access in result.accesses if access.note == "" and not access.write][:8]
+    assert strobed == [0x3FF, 0x5FF, 0xAB58BC, 0xAB5678, 0, 0x5A, 0, 0]
+    for access in result.accesses:
+        if access.note in ("unmapped", "read-only"):
+            assert access.expected_response == RESPONSE_SLVERR
+        core_register = access.address in (0x010, 0x014, 0x018) or access.address >= 0x100 and access.address % 16 >= 8
+        if access.note == "core reset" and core_register:
+            assert access.expected_response == RESPONSE_SLVERR
+            assert access.write or access.expected_data == 0
+    assert reads[("core reset", False, 0x00C)] == [(1, 0)]
+    final = {access.address: access.expected_data for access in result.accesses if access.note == "final"}
+    assert final[0x018] == 1 and final[0x108] & 1 == 1 and final[0x10C] > 0
+
+
+@pytest.mark.parametrize("lanes", (8, 10))
+def test_write_stalls(lanes):
+    builder = one_carrier_case(12_000, 4)
+    builder.play(2, np.ones((400, 2), dtype=np.int64), regular_cycles(1_001, 8, 400))
+    builder.configure(900, {}, (1 << 5) | (1 << 2))
+    result = SfdModel(lanes).run(builder.stimulus, builder.accesses)
+
+    # Replay every read stream against the write requests found from the stimulus alone
+    stimulus = builder.stimulus
+    writes = {}
+    for carrier in (2, 5):
+        accepted = np.flatnonzero((stimulus.valid == 1) & (stimulus.tag == carrier))
+        if carrier == 2:
+            accepted = accepted[accepted >= 904 - 1]
+        writes[carrier] = set((accepted[3::4] + 2).tolist())
+    stalled = 0
+    for job in result.jobs:
+        if job.stamp_cycle == 0:
+            continue
+        cycle = job.start
+        remaining = job.last - job.first + 1
+        while remaining:
+            cycle += 1
+            if cycle in writes[job.carrier]:
+                stalled += 1
+            else:
+                remaining -= 1
+        assert job.stamp_cycle == cycle + 2
+    assert stalled > 20
+
+
+def test_slot_and_round_robin():
+    # Eight lagging carriers at N = 8: reads never fill the slot, so the 72-cycle rule alone spaces the blocks
+    builder = cases.start_case("slots", 40_000)
+    builder.configure(cases.FIRST_AXI, {c: (c, 1500) for c in range(8)}, 0xFF, cases.DETECT_DEFAULT)
+    rng = np.random.default_rng(5)
+    for c in range(8):
+        signal = CarrierSignal(c, 2, amplitude=0.0, fi_amplitude=0.0, noise=12.0)
+        cases.play_signal(builder, c, signal, regular_cycles(400 + 4 * c, 32, 40_000 // 32), rng)
+    result = SfdModel(8).run(builder.stimulus, builder.accesses)
+    starts = [(cycle, carrier) for cycle, kind, carrier, _ in result.starts if cycle > 15_000]
+    spacing = np.diff([cycle for cycle, _ in starts])
+    assert spacing.min() == 72 and np.count_nonzero(spacing == 72) > len(spacing) // 2
+    assert all((after - before) % 8 == 1 for (_, before), (_, after) in zip(starts, starts[1:]))
