@@ -35,3 +35,9 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset port is synchronised on both edges by two flip-flops without asynchronous clear"
+
+# Project faults
+[[fault]]
+patch = "tests/faults/asynchronous_reset_sync.patch"
+command = "python3 scripts/check_resets.py"
+says = "asynchronous clear"
