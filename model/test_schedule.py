@@ -147,8 +147,60 @@ def check_report_order(result, ready):
 def test_report_order(backpressure):
     builder, result = backpressure
     check_report_order(result, builder.stimulus.ready)
-    waiting = [report for report in result.reports if report.generated < 34_000 <= report.left]
+    waiting = [report for report in result.reports if report.generated < builder.event <= report.left]
     assert len(waiting) >= 6
+
+
+def test_loss_counts_through_every_slot(backpressure):
+    builder, result = backpressure
+    assert cases.check_backpressure(builder, result) == []
+    counts = [(report.data >> 49) & 0xFF for report in result.reports if report_type(report.data) == REPORT_LOSS]
+    assert 16 <= max(counts) < 32
+
+    # The slots never hold more reports than the credits allow
+    placed = cases.report_slots(result)
+    for report, slot in placed:
+        assert 0 <= slot < cases.REPORT_SLOTS and report.presented > report.generated + 1
+
+    # Without the pulses the counts stay small and the check fails
+    builder.stimulus.ready[builder.pulses] = 0
+    stalled = SfdModel(9).run(builder.stimulus, builder.accesses)
+    builder.stimulus.ready[builder.pulses] = 1
+    problems = cases.check_backpressure(builder, stalled)
+    assert any("below 16" in problem for problem in problems)
+    assert any("a pulse found no waiting tracking block" in problem for problem in problems)
+
+
+def test_core_reset_clears_every_pointer():
+    builder, result = cases.search_reset("core_reset", 9, cases.SEEDS["core_reset"])
+    assert cases.check_core_reset(builder, result) == []
+    pointers = cases.stale_pointers(builder, 9)
+    assert sorted(pointers) == list(range(8))
+    assert all(abs(pointer) >= 36 for pointer in pointers.values())
+    assert any(pointer > 0 for pointer in pointers.values()) and any(pointer < 0 for pointer in pointers.values())
+    reads = [access for access in result.accesses if access.note == "after reset"]
+    assert len(reads) == 6 and reads[0].expected_data == 0
+
+    # A case whose carriers keep their SOSFs from before the reset fails the check
+    trial = cases.build_core_reset(9, cases.SEEDS["core_reset"])
+    trial.event = builder.event
+    trial.reset_core(builder.event, builder.event + 20)
+    problems = cases.check_core_reset(trial, SfdModel(9).run(trial.stimulus, trial.accesses))
+    assert any("does not first detect" in problem for problem in problems)
+
+
+def test_estimates_read_after_updates():
+    builder = cases.build_workload(9, cases.SEEDS["workload"], length=160_000)
+    result = SfdModel(9).run(builder.stimulus, builder.accesses)
+    assert cases.check_estimates(result) == []
+    reads = [access for access in result.accesses if access.note == "estimates" and access.address % 16 == 0xC]
+    assert len(reads) == 16 and all(access.expected_data > 0 for access in reads)
+
+    # Equal values and a read before the updates both fail
+    result.accesses.extend(reads)
+    assert any("not distinct" in problem for problem in cases.check_estimates(result))
+    reads[0].start = 10_000
+    assert any("NOISE(0) read after" in problem for problem in cases.check_estimates(result))
 
 
 def test_block_report_before_fi_report():

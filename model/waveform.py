@@ -96,6 +96,8 @@ class CaseBuilder:
         self.clean_until = length
         self.tuning = ""
         self.restarts = []
+        self.pulses = []
+        self.event = None
 
     # Drive the resets and the receiver
     def reset_core(self, start, stop):
