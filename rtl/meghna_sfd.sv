@@ -263,13 +263,16 @@ module meghna_sfd #(
         end
     end
 
-    // Load each side's registers only for its own banks, so the two copies stay apart in synthesis
+    // Register the requests for the banks, one copy for each side
+    // Each copy loads only the requests of its own banks, so the two copies stay apart in synthesis and placement.
     for (genvar side = 0; side < 2; side++) begin : request_side
         logic write_here;
         logic read_here;
+        logic write_clock;
+        logic read_clock;
 
-        assign write_here = write_valid && (write_carrier[1] == 1'(side));
-        assign read_here = read_issue && (read_carrier[1] == 1'(side));
+        assign write_here = write_valid && write_carrier[1] == 1'(side);
+        assign read_here = read_issue && read_carrier[1] == 1'(side);
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -281,16 +284,29 @@ module meghna_sfd #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (write_here) begin
-                request_write_carrier[side] <= write_carrier;
-                request_write_address[side] <= write_address;
-                request_data[side] <= write_data;
-            end
-            if (read_here) begin
-                request_read_carrier[side] <= read_carrier;
-                request_read_address[side] <= read_address;
-            end
+        sfd_clock_gate write_clock_gate (
+            .clk         (clk),
+            .enable      (write_here),
+            .test_enable (scan_enable),
+            .gated_clock (write_clock)
+        );
+
+        always_ff @(posedge write_clock) begin
+            request_write_carrier[side] <= write_carrier;
+            request_write_address[side] <= write_address;
+            request_data[side] <= write_data;
+        end
+
+        sfd_clock_gate read_clock_gate (
+            .clk         (clk),
+            .enable      (read_here),
+            .test_enable (scan_enable),
+            .gated_clock (read_clock)
+        );
+
+        always_ff @(posedge read_clock) begin
+            request_read_carrier[side] <= read_carrier;
+            request_read_address[side] <= read_address;
         end
     end
 

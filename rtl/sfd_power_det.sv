@@ -67,12 +67,8 @@ module sfd_power_det #(
     logic [2:0][18:0]   fetch_re;
     logic [2:0][18:0]   fetch_im;
 
-    logic [2:0][31:0]   outer_re;
-    logic [2:0][31:0]   outer_im;
-    logic [2:0][15:0]   cross_re;
-    logic [2:0][15:0]   cross_im;
-    logic [2:0][16:0]   sign_re;
-    logic [2:0][16:0]   sign_im;
+    logic [2:0][65:0]   square_rows_re;
+    logic [2:0][65:0]   square_rows_im;
     logic [2:0]         over;
 
     logic               square_valid;
@@ -82,12 +78,8 @@ module sfd_power_det #(
     logic [2:0]         square_noise;
     logic [2:0][18:0]   square_a_re;
     logic [2:0][18:0]   square_a_im;
-    logic [2:0][31:0]   square_outer_re;
-    logic [2:0][31:0]   square_outer_im;
-    logic [2:0][15:0]   square_cross_re;
-    logic [2:0][15:0]   square_cross_im;
-    logic [2:0][16:0]   square_sign_re;
-    logic [2:0][16:0]   square_sign_im;
+    logic [2:0][65:0]   square_re;
+    logic [2:0][65:0]   square_im;
     logic [2:0]         square_over;
 
     logic               power_valid;
@@ -98,6 +90,7 @@ module sfd_power_det #(
     logic [2:0][18:0]   power_a_re;
     logic [2:0][18:0]   power_a_im;
     logic [2:0][31:0]   power;
+    logic [2:0][31:0]   power_next;
 
     logic [3:0][31:0]   candidate_power;
     logic [3:0]         candidate_valid;
@@ -121,21 +114,53 @@ module sfd_power_det #(
     logic               power_clock;
     logic               best_clock;
 
-    // A part of 2^16 or more in magnitude already saturates the power
+    // A part outside the 17-bit range already saturates the power
     function automatic logic overflows(input logic [18:0] part);
-        return (part[18:16] != 3'b000 && part[18:16] != 3'b111) || part == 19'h70000;
+        return part[18:16] != 3'b000 && part[18:16] != 3'b111;
     endfunction
 
-    function automatic logic [15:0] small_square(input logic [7:0] value);
-        logic [15:0] total;
-        total = '0;
-        for (int i = 0; i < 8; i++) begin
-            total = total + (16'(value[i]) << (2 * i));
-            for (int j = i + 1; j < 8; j++) begin
-                total = total + (16'(value[i] & value[j]) << (i + j + 1));
-            end
+    // Compress three words into a sum word and a carry word
+    function automatic logic [65:0] carry_save(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+        logic [32:0] sum_bits;
+        logic [32:0] carry_bits;
+        sum_bits = a ^ b ^ c;
+        carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry_bits, sum_bits};
+    endfunction
+
+    // Square a part in carry-save form through its magnitude u = v + s, where v is the ones' complement
+    // of the lower 16 bits and s the sign, so u^2 = v^2 + s (2 v + 1) needs no carry chain. Row i of v^2
+    // holds v_i at bit 2i and v_i v_j at bit i + j + 1 for j > i; rows i and i + 9 never overlap and
+    // share a word, which leaves ten words for five levels of carry-save adders.
+    function automatic logic [65:0] square_rows(input logic [18:0] part);
+        logic [15:0]       v;
+        logic [15:0][32:0] row;
+        logic [9:0][32:0]  word;
+        logic [65:0]       level_a0;
+        logic [65:0]       level_a1;
+        logic [65:0]       level_a2;
+        logic [65:0]       level_b0;
+        logic [65:0]       level_b1;
+        logic [65:0]       level_c;
+        logic [65:0]       level_d;
+        v = part[15:0] ^ {16{part[16]}};
+        for (int i = 0; i < 16; i++) begin
+            row[i] = {33{v[i]}} & ((33'(v >> (i + 1)) << (2 * i + 2)) | (33'(1) << (2 * i)));
         end
-        return total;
+        for (int i = 0; i < 7; i++) begin
+            word[i] = row[i] | row[i+9];
+        end
+        word[7] = row[7];
+        word[8] = row[8];
+        word[9] = 33'({v, 1'b1} & {17{part[16]}});
+        level_a0 = carry_save(word[0], word[1], word[2]);
+        level_a1 = carry_save(word[3], word[4], word[5]);
+        level_a2 = carry_save(word[6], word[7], word[8]);
+        level_b0 = carry_save(level_a0[32:0], level_a0[65:33], level_a1[32:0]);
+        level_b1 = carry_save(level_a1[65:33], level_a2[32:0], level_a2[65:33]);
+        level_c = carry_save(level_b0[32:0], level_b0[65:33], level_b1[32:0]);
+        level_d = carry_save(level_c[32:0], level_c[65:33], level_b1[65:33]);
+        return carry_save(level_d[32:0], level_d[65:33], word[9]);
     endfunction
 
     // Latch the descriptor at the first word
@@ -232,9 +257,7 @@ module sfd_power_det #(
         fetch_im <= read_im;
     end
 
-    // Square each part through its magnitude u = v + s, where v is the ones' complement of the lower
-    // 16 bits and s the sign: u^2 = {vh^2, vl^2} + (vh vl << 9) + s (2 v + 1). This needs no carry chain
-    // before the multipliers.
+    // Square the parts
     sfd_clock_gate square_gate (
         .clk         (clk),
         .enable      (fetch_valid),
@@ -249,32 +272,15 @@ module sfd_power_det #(
         square_noise <= fetch_noise;
         square_a_re <= fetch_re;
         square_a_im <= fetch_im;
-        square_outer_re <= outer_re;
-        square_outer_im <= outer_im;
-        square_cross_re <= cross_re;
-        square_cross_im <= cross_im;
-        square_sign_re <= sign_re;
-        square_sign_im <= sign_im;
+        square_re <= square_rows_re;
+        square_im <= square_rows_im;
         square_over <= over;
     end
 
     for (genvar s = 0; s < 3; s++) begin : part
-        logic [18:0] a_re;
-        logic [18:0] a_im;
-        logic [15:0] ones_re;
-        logic [15:0] ones_im;
-
-        assign a_re = fetch_re[s];
-        assign a_im = fetch_im[s];
-        assign ones_re = a_re[15:0] ^ {16{a_re[16]}};
-        assign ones_im = a_im[15:0] ^ {16{a_im[16]}};
-        assign outer_re[s] = {small_square(ones_re[15:8]), small_square(ones_re[7:0])};
-        assign outer_im[s] = {small_square(ones_im[15:8]), small_square(ones_im[7:0])};
-        assign cross_re[s] = 16'(ones_re[15:8]) * 16'(ones_re[7:0]);
-        assign cross_im[s] = 16'(ones_im[15:8]) * 16'(ones_im[7:0]);
-        assign sign_re[s] = {ones_re, 1'b1} & {17{a_re[16]}};
-        assign sign_im[s] = {ones_im, 1'b1} & {17{a_im[16]}};
-        assign over[s] = overflows(a_re) | overflows(a_im);
+        assign square_rows_re[s] = square_rows(fetch_re[s]);
+        assign square_rows_im[s] = square_rows(fetch_im[s]);
+        assign over[s] = overflows(fetch_re[s]) | overflows(fetch_im[s]);
     end
 
     // Add the squares and saturate the power at 2^32 - 1
@@ -292,13 +298,18 @@ module sfd_power_det #(
         power_noise <= square_noise;
         power_a_re <= square_a_re;
         power_a_im <= square_a_im;
-        for (int s = 0; s < 3; s++) begin
-            logic [33:0] total;
-            total = 34'(square_outer_re[s]) + 34'(square_outer_im[s])
-                  + (34'(square_cross_re[s]) << 9) + (34'(square_cross_im[s]) << 9)
-                  + 34'(square_sign_re[s]) + 34'(square_sign_im[s]);
-            power[s] <= (square_over[s] || total[33:32] != 2'd0) ? 32'hffff_ffff : total[31:0];
-        end
+        power <= power_next;
+    end
+
+    for (genvar s = 0; s < 3; s++) begin : sum
+        logic [65:0] first_level;
+        logic [65:0] second_level;
+        logic [33:0] total;
+
+        assign first_level = carry_save(square_re[s][32:0], square_re[s][65:33], square_im[s][32:0]);
+        assign second_level = carry_save(first_level[32:0], first_level[65:33], square_im[s][65:33]);
+        assign total = 34'(second_level[32:0]) + 34'(second_level[65:33]);
+        assign power_next[s] = (square_over[s] || total[33:32] != 2'd0) ? 32'hffff_ffff : total[31:0];
     end
 
     always_ff @(posedge clk) begin

@@ -81,18 +81,22 @@ module sfd_report #(
     logic [2:0][SLOTS-1:0] class_oldest;
     logic [2:0]            class_waiting;
 
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            for (int i = 0; i < SLOTS; i++) begin
-                class_oldest[k][i] = slot_valid[i] && slot_class[i] == 2'(k);
-                for (int j = 0; j < SLOTS; j++) begin
-                    if (j != i && slot_valid[j] && slot_class[j] == 2'(k) && slot_older[j][i]) begin
-                        class_oldest[k][i] = 1'b0;
-                    end
+    for (genvar k = 0; k < 3; k++) begin : class_select
+        for (genvar i = 0; i < SLOTS; i++) begin : candidate
+            logic [SLOTS-1:0] older_same;
+
+            for (genvar j = 0; j < SLOTS; j++) begin : other
+                if (j == i) begin : self
+                    assign older_same[j] = 1'b0;
+                end else begin : pair
+                    assign older_same[j] = slot_valid[j] && slot_class[j] == 2'(k) && slot_older[j][i];
                 end
             end
-            class_waiting[k] = |class_oldest[k];
+
+            assign class_oldest[k][i] = slot_valid[i] && slot_class[i] == 2'(k) && !(|older_same);
         end
+
+        assign class_waiting[k] = |class_oldest[k];
     end
 
     // Present the first report by class, waiting reports before new ones of the same class
@@ -121,31 +125,37 @@ module sfd_report #(
 
     assign output_load = (|take_slot) || (|take_generated);
 
-    // Place the other new reports in free slots
+    // Place the other new reports in the lowest free slots, block report first
     logic [2:0]            store;
     logic [2:0][SLOTS-1:0] allocate;
+    logic [3:0][SLOTS-1:0] free;
     logic [SLOTS-1:0]      allocated;
 
     assign store = generated_valid & ~take_generated;
+    assign free[0] = ~slot_valid;
 
-    always_comb begin
-        logic [SLOTS-1:0] free;
+    for (genvar k = 0; k < 3; k++) begin : allocation
+        assign allocate[k] = store[k] ? free[k] & (~free[k] + SLOTS'(1)) : '0;
+        assign free[k + 1] = free[k] & ~allocate[k];
+    end
 
-        free = ~slot_valid;
-        allocated = '0;
-        for (int k = 0; k < 3; k++) begin
-            allocate[k] = '0;
-            for (int i = SLOTS - 1; i >= 0; i--) begin
-                if (store[k] && free[i]) begin
-                    allocate[k] = SLOTS'(1) << i;
-                end
-            end
-            free = free & ~allocate[k];
-            allocated = allocated | allocate[k];
+    assign allocated = allocate[0] | allocate[1] | allocate[2];
+
+    // Update the slot state: a new report is younger than every report that stays
+    logic [SLOTS-1:0]            remaining;
+    logic [SLOTS-1:0][1:0]       class_next;
+    logic [SLOTS-1:0][SLOTS-1:0] older_next;
+
+    assign remaining = slot_valid & ~take_slot & ~allocated;
+
+    for (genvar j = 0; j < SLOTS; j++) begin : slot_next
+        assign class_next[j] = allocate[0][j] ? 2'd0 : allocate[1][j] ? 2'd1 : allocate[2][j] ? 2'd2 : slot_class[j];
+
+        for (genvar i = 0; i < SLOTS; i++) begin : age
+            assign older_next[i][j] = allocated[j] ? remaining[i] : allocated[i] ? 1'b0 : slot_older[i][j];
         end
     end
 
-    // Update the slot state
     always_ff @(posedge clk) begin
         if (reset) begin
             slot_valid <= '0;
@@ -153,19 +163,8 @@ module sfd_report #(
             slot_older <= '0;
         end else begin
             slot_valid <= (slot_valid & ~take_slot) | allocated;
-            for (int j = 0; j < SLOTS; j++) begin
-                for (int k = 0; k < 3; k++) begin
-                    if (allocate[k][j]) begin
-                        slot_class[j] <= 2'(k);
-                    end
-                end
-                if (allocated[j]) begin
-                    for (int i = 0; i < SLOTS; i++) begin
-                        slot_older[j][i] <= 1'b0;
-                        slot_older[i][j] <= slot_valid[i] && !take_slot[i] && !allocated[i];
-                    end
-                end
-            end
+            slot_class <= class_next;
+            slot_older <= older_next;
         end
     end
 

@@ -73,24 +73,26 @@ module sfd_search_ctrl #(
     localparam int HALF_LANES = NUM_LANES / 2;
     localparam logic [23:0] BLOCK_SPAN = 24'(NUM_LANES + 268);
     localparam logic [23:0] LANE_STEP = 24'(NUM_LANES);
-    localparam logic [23:0] JUMP_TARGET = 24'(-(NUM_LANES + 269));
     localparam logic [23:0] FIELD_FIRST = 24'd270;
     localparam logic [23:0] FIELD_LAST = 24'd719;
     localparam logic [6:0] SLOT_CYCLES = 7'd72;
     localparam logic [3:0] CREDITS = 4'd8;
 
-    // A job has lost its data when W - first > 248 as a signed 22-bit difference, so first - W lies in this range.
-    localparam logic [21:0] LOST_LOW = 22'h200001;
-    localparam logic [21:0] LOST_HIGH = 22'h3FFF07;
+    // A job has lost its data when W - first > 248 as a signed 22-bit difference, so first - W lies in
+    // 0x200001 to 0x3FFF07. For a block offset u = p + N + 268 - 4W that is the range below.
+    localparam logic [23:0] LOST_LOW = 24'h800004 + BLOCK_SPAN;
+    localparam logic [23:0] LOST_HIGH = 24'hFFFC1F + BLOCK_SPAN;
+    localparam logic [21:0] FIELD_LOST_LOW = 22'h200001;
+    localparam logic [21:0] FIELD_LOST_HIGH = 22'h3FFF07;
 
-    // Per carrier, v is the position of the carrier's next block minus 4W: the acquisition block in ACQUIRE and
-    // the tracking block in LOCKED. Keeping the difference turns both start conditions into constant compares.
+    // Per carrier, u is the position of the last symbol of the carrier's next block minus 4W: the acquisition
+    // block in ACQUIRE and the tracking block in LOCKED. The block is complete when u is negative, and the
+    // distance of a jump is ~u, so every start condition is a compare against a constant.
     logic [7:0][23:0] block_offset;
     logic [7:0]       advance;
     logic [7:0]       tracking_in_flight;
 
     logic [7:0]       write_hit;
-    logic [7:0][23:0] last_offset;
     logic [7:0]       block_complete;
     logic [7:0]       block_lost;
     logic [7:0]       acquire;
@@ -126,9 +128,8 @@ module sfd_search_ctrl #(
 
     // Evaluate the start conditions of each carrier's next block
     for (genvar c = 0; c < 8; c++) begin : block_state
-        assign last_offset[c] = block_offset[c] + BLOCK_SPAN;
-        assign block_complete[c] = last_offset[c][23] && !advance[c];
-        assign block_lost[c] = block_offset[c][23:2] >= LOST_LOW && block_offset[c][23:2] <= LOST_HIGH && !advance[c];
+        assign block_complete[c] = block_offset[c][23] && !advance[c];
+        assign block_lost[c] = block_offset[c] >= LOST_LOW && block_offset[c] <= LOST_HIGH && !advance[c];
 
         assign acquire[c] = carrier_enable[c] && !locked[c];
         assign trackable[c] = carrier_enable[c] && locked[c] && !tracking_in_flight[c];
@@ -138,7 +139,7 @@ module sfd_search_ctrl #(
         assign acquire_ready[c] = acquire[c] && block_complete[c] && !block_lost[c];
     end
 
-    // Evaluate the pending FI job
+    // Evaluate the pending FI job, whose offset is q - 4W
     logic        fi_enabled;
     logic        fi_complete;
     logic        fi_lost;
@@ -150,7 +151,7 @@ module sfd_search_ctrl #(
     assign fi_last_offset = fi_offset + FIELD_LAST;
     assign fi_first_offset = fi_offset + FIELD_FIRST;
     assign fi_complete = fi_last_offset[23];
-    assign fi_lost = fi_enabled && fi_first_offset[23:2] >= LOST_LOW && fi_first_offset[23:2] <= LOST_HIGH;
+    assign fi_lost = fi_enabled && fi_first_offset[23:2] >= FIELD_LOST_LOW && fi_first_offset[23:2] <= FIELD_LOST_HIGH;
     assign fi_ready = fi_enabled && fi_complete && !fi_lost && !fi_busy;
 
     // Choose the tracking block of the lowest carrier
@@ -289,7 +290,7 @@ module sfd_search_ctrl #(
 
     // Form the carrier's new offset at a block decision, and the offset of a new FI job
     // Both fold p + k and -4W' into one carry-save sum, because the decision arrives late in the cycle. A hit
-    // gives q + SF_LENGTH - N/2 and the FI job q. A miss that keeps the lock gives p + SF_LENGTH, since the
+    // gives q + SF_LENGTH - N/2, and the FI job q. A miss that keeps the lock gives p + SF_LENGTH, since the
     // tracking block sits at e - N/2, and a miss that ends it gives p + N.
     logic [21:0] decision_count;
     logic        decision_write;
@@ -308,15 +309,18 @@ module sfd_search_ctrl #(
         logic [23:0] count_term;
         logic [23:0] lane_term;
         logic [23:0] write_constant;
+        logic [23:0] short_constant;
         logic [23:0] length_constant;
         logic [23:0] sum_1;
         logic [23:0] carry_1;
+        logic [23:0] short_sum;
+        logic [23:0] short_carry;
+        logic [23:0] fi_sum;
+        logic [23:0] fi_carry;
         logic [23:0] sum_2;
         logic [23:0] carry_2;
         logic [23:0] sum_3;
         logic [23:0] carry_3;
-        logic [23:0] short_sum;
-        logic [23:0] short_carry;
         logic [23:0] short_offset;
         logic [23:0] length_offset;
 
@@ -329,13 +333,18 @@ module sfd_search_ctrl #(
             lane_term = 24'(HALF_LANES);
         end
         write_constant = decision_write ? 24'hFFFFFD : 24'd1;
-        length_constant = write_constant - 24'(HALF_LANES);
+        short_constant = write_constant + BLOCK_SPAN;
+        length_constant = short_constant - 24'(HALF_LANES);
 
         sum_1 = result_position ^ lane_term ^ count_term;
         carry_1 = ((result_position & lane_term) | (result_position & count_term) | (lane_term & count_term)) << 1;
 
-        short_sum = sum_1 ^ carry_1 ^ write_constant;
-        short_carry = ((sum_1 & carry_1) | (sum_1 & write_constant) | (carry_1 & write_constant)) << 1;
+        fi_sum = sum_1 ^ carry_1 ^ write_constant;
+        fi_carry = ((sum_1 & carry_1) | (sum_1 & write_constant) | (carry_1 & write_constant)) << 1;
+        new_fi_offset = fi_sum + fi_carry;
+
+        short_sum = sum_1 ^ carry_1 ^ short_constant;
+        short_carry = ((sum_1 & carry_1) | (sum_1 & short_constant) | (carry_1 & short_constant)) << 1;
         short_offset = short_sum + short_carry;
 
         sum_2 = sum_1 ^ carry_1 ^ decision_length;
@@ -344,11 +353,36 @@ module sfd_search_ctrl #(
         carry_3 = ((sum_2 & carry_2) | (sum_2 & length_constant) | (carry_2 & length_constant)) << 1;
         length_offset = sum_3 + carry_3;
 
-        new_fi_offset = short_offset;
         decision_offset = (!result_hit && decision_ends_lock) ? short_offset : length_offset;
     end
 
     assign new_fi_position = result_position + 24'(result_lane);
+
+    // Step the offset of the written carrier and of the carrier that started an acquisition block
+    // At most one carrier is written and one advances in a cycle, so they share one adder each.
+    logic [23:0] written_offset;
+    logic [23:0] advanced_offset;
+    logic        advanced_write;
+    logic [23:0] written_step;
+    logic [23:0] advanced_step;
+
+    always_comb begin
+        written_offset = 24'd0;
+        advanced_offset = 24'd0;
+        advanced_write = 1'b0;
+        for (int c = 0; c < 8; c++) begin
+            if (write_hit[c]) begin
+                written_offset = written_offset | block_offset[c];
+            end
+            if (advance[c]) begin
+                advanced_offset = advanced_offset | block_offset[c];
+                advanced_write = advanced_write | write_hit[c];
+            end
+        end
+    end
+
+    assign written_step = written_offset - 24'd4;
+    assign advanced_step = advanced_offset + (advanced_write ? LANE_STEP - 24'd4 : LANE_STEP);
 
     // Update each carrier's block offset
     logic fi_create;
@@ -357,45 +391,35 @@ module sfd_search_ctrl #(
 
     for (genvar c = 0; c < 8; c++) begin : block_update
         logic        decided;
+        logic [23:0] step;
         logic [23:0] write_term;
-        logic [23:0] held;
-        logic [23:0] advanced;
-        logic [23:0] length_sum;
-        logic [23:0] length_carry;
-        logic [23:0] lengthened;
-        logic [23:0] stepped;
+        logic [23:0] sum;
+        logic [23:0] carry;
+        logic [23:0] lost_step;
 
         assign decided = result_carrier == 3'(c) && (fi_create || decision_track_miss);
 
-        // Form every step before the events are known
+        // Step a lost tracking block by N if it ends the lock, by SF_LENGTH if not
+        // The operands do not depend on the loss, so the sum is ready when the loss is known.
+        assign step = miss_ends_lock[c] ? LANE_STEP : superframe_length[c];
         assign write_term = write_hit[c] ? 24'hFFFFFC : 24'd0;
-        assign held = block_offset[c] + write_term;
-        assign advanced = block_offset[c] + write_term + LANE_STEP;
-        assign length_sum = block_offset[c] ^ superframe_length[c] ^ write_term;
-        assign length_carry = ((block_offset[c] & superframe_length[c]) | (block_offset[c] & write_term) |
-                               (superframe_length[c] & write_term)) << 1;
-        assign lengthened = length_sum + length_carry;
-
-        // Step by N after an acquisition start or a lost block that ends the lock, by SF_LENGTH after one that keeps it
-        always_comb begin
-            if (advance[c] || (tracking_lost[c] && miss_ends_lock[c])) begin
-                stepped = advanced;
-            end else if (tracking_lost[c]) begin
-                stepped = lengthened;
-            end else begin
-                stepped = held;
-            end
-        end
+        assign sum = block_offset[c] ^ step ^ write_term;
+        assign carry = ((block_offset[c] & step) | (block_offset[c] & write_term) | (step & write_term)) << 1;
+        assign lost_step = sum + carry;
 
         always_ff @(posedge clk) begin
             if (reset || !carrier_enable[c]) begin
-                block_offset[c] <= 24'd0;
+                block_offset[c] <= BLOCK_SPAN;
             end else if (decided) begin
                 block_offset[c] <= decision_offset;
             end else if (jump[c]) begin
-                block_offset[c] <= write_hit[c] ? JUMP_TARGET - 24'd4 : JUMP_TARGET;
-            end else begin
-                block_offset[c] <= stepped;
+                block_offset[c] <= write_hit[c] ? 24'hFFFFFB : 24'hFFFFFF;
+            end else if (tracking_lost[c]) begin
+                block_offset[c] <= lost_step;
+            end else if (advance[c]) begin
+                block_offset[c] <= advanced_step;
+            end else if (write_hit[c]) begin
+                block_offset[c] <= written_step;
             end
         end
 
@@ -421,8 +445,8 @@ module sfd_search_ctrl #(
     end
 
     // Count skipped offsets
-    // The distance of a jump is ~(v + N + 268). The jumps of a cycle are reduced to two carry-save vectors that join
-    // the count in the next cycle; the count presented adds them, so it includes every jump of the cycles before.
+    // The jumps of a cycle are reduced to two carry-save vectors that join the count in the next cycle. The count
+    // presented adds them, so it includes every jump of the cycles before.
     logic [26:0] pending_sum;
     logic [26:0] pending_carry;
     logic [31:0] skipped_base;
@@ -444,7 +468,7 @@ module sfd_search_ctrl #(
         logic [2:0][26:0] level_3;
 
         for (int c = 0; c < 8; c++) begin
-            operand[c] = jump[c] ? {3'd0, ~last_offset[c]} : 27'd0;
+            operand[c] = jump[c] ? {3'd0, ~block_offset[c]} : 27'd0;
         end
         level_1[1:0] = compress(operand[0], operand[1], operand[2]);
         level_1[3:2] = compress(operand[3], operand[4], operand[5]);
@@ -529,8 +553,8 @@ module sfd_search_ctrl #(
     always_ff @(posedge clk) begin
         if (fi_create) begin
             fi_offset <= new_fi_offset;
-        end else begin
-            fi_offset <= fi_offset - (write_hit[fi_pending_carrier] ? 24'd4 : 24'd0);
+        end else if (write_hit[fi_pending_carrier]) begin
+            fi_offset <= fi_offset - 24'd4;
         end
     end
 
@@ -560,23 +584,28 @@ module sfd_search_ctrl #(
         end
     end
 
+    // Form each carrier's first address before the choice is known
+    // The first word of a block at p is p / 4, and p = u - (N + 268) + 4W.
+    logic [7:0][7:0] first_address;
+
+    for (genvar c = 0; c < 8; c++) begin : address
+        logic [9:0] first_symbol;
+
+        assign first_symbol = block_offset[c][9:0] - BLOCK_SPAN[9:0];
+        assign first_address[c] = first_symbol[9:2] + word_count[c][7:0];
+    end
+
     // Select the first word and length of the starting job
     logic [23:0] chosen_offset;
     logic [21:0] chosen_count;
     logic [7:0]  block_address;
+    logic [1:0]  block_phase;
     logic [6:0]  block_words;
     logic [9:0]  field_start;
     logic [6:0]  field_words;
     logic [2:0]  start_carrier;
     logic [7:0]  start_address;
     logic [6:0]  start_words;
-
-    // Form each carrier's first address before the choice is known
-    logic [7:0][7:0] first_address;
-
-    for (genvar c = 0; c < 8; c++) begin : address
-        assign first_address[c] = block_offset[c][9:2] + word_count[c][7:0];
-    end
 
     always_comb begin
         chosen_offset = 24'd0;
@@ -591,7 +620,8 @@ module sfd_search_ctrl #(
         end
     end
 
-    assign block_words = 7'((10'(chosen_offset[1:0]) + 10'(BLOCK_SPAN)) >> 2) + 7'd1;
+    assign block_phase = chosen_offset[1:0] - BLOCK_SPAN[1:0];
+    assign block_words = 7'((10'(block_phase) + 10'(BLOCK_SPAN)) >> 2) + 7'd1;
     assign field_start = fi_pending_position[9:0] + 10'(FIELD_FIRST);
     assign field_words = 7'((10'(field_start[1:0]) + 10'(FIELD_LAST - FIELD_FIRST)) >> 2) + 7'd1;
 
@@ -675,6 +705,7 @@ module sfd_search_ctrl #(
     logic        reference_clock;
     logic [23:0] start_offset;
     logic [21:0] start_count;
+    logic        start_was_block;
 
     sfd_clock_gate descriptor_clock_gate (
         .clk         (clk),
@@ -689,9 +720,10 @@ module sfd_search_ctrl #(
         job_sosf_index <= sosf_index[start_carrier];
         start_offset <= start_fi ? fi_pending_position : chosen_offset;
         start_count <= start_fi ? 22'd0 : chosen_count;
+        start_was_block <= !start_fi;
     end
 
-    assign job_position = start_offset + {start_count, 2'b00};
+    assign job_position = start_offset + {start_count, 2'b00} - (start_was_block ? BLOCK_SPAN : 24'd0);
 
     sfd_clock_gate reference_clock_gate (
         .clk         (clk),
