@@ -329,8 +329,9 @@ Where requests meet
    * - an SRAM write and a read of the same SRAM in one cycle
      - the write is done; the read is issued again in the next cycle and the lanes see one cycle without a word
    * - an AXI write to a configuration register, and core logic that reads it
-     - the register changes at the ``axi_clk`` edge that ends cycle k+1; a core cycle that starts at or after that edge
-       sees the new value, an earlier one the old value. A block uses the SOSF index, threshold and noise estimate that
+     - the register changes at the ``axi_clk`` edge that ends cycle k+1, and the core's copy one ``clk`` cycle later; a
+       core cycle that starts at or after the ``clk`` edge that follows that edge sees the new value, an earlier one the
+       old value. A block uses the SOSF index, threshold and noise estimate that
        stand in its start cycle, and its decision uses the SF_LENGTH and MISS_LIMIT that stand in its decision cycle
    * - an AXI read of a status register, and a core update of it at the same edge
      - the read returns the value before the update

@@ -35,10 +35,10 @@ Parameters and constants
      - 8
      - report FIFO entries
    * - L
-     - 40 cycles
+     - 41 cycles
      - block report latency (see `Pipeline and detection latency`_)
    * - L_FI
-     - 160 cycles
+     - 161 cycles
      - FI report latency
    * - SOSF length
      - 270 symbols, 6 segments of 45
@@ -62,6 +62,11 @@ registers live in the core domain and are read directly by the AXI slave.
 The integrating chip must deliver the two clocks to their ports with at most 100 ps of skew between the ``clk`` and
 ``axi_clk`` pins, at every corner. The constraints add this skew to the setup and hold uncertainty of every path between
 the two clocks, so the macro's own timing covers it.
+
+Core logic reads every configuration field through one register of the core domain, so that the long wires from the
+AXI slave at the west end get a cycle of their own. The carrier enables in that register are also forced low while the
+AXI domain is in reset. A core cycle therefore sees a configuration change from the second ``clk`` edge after the
+``axi_clk`` edge that wrote it.
 
 Clock cycles are numbered. Cycle n of a domain is the interval that starts at its rising edge n. A register written "at the
 end of cycle n" holds its new value in cycle n+1.
@@ -374,7 +379,7 @@ load the estimate. Tracking blocks and blocks with a hit leave the estimate alon
 Block decision
 ~~~~~~~~~~~~~~
 
-The *decision cycle* of a block is ``stamp + L - 1``. Its effects (tracker, noise estimate, FI job, credit return, report)
+The *decision cycle* of a block is ``stamp + 39``. Its effects (tracker, noise estimate, FI job, credit return, report)
 take hold at the end of that cycle. A block's result applies only if its carrier is enabled in the decision cycle and is
 still in the state for which the block was started (ACQUIRE for an acquisition block, locked for a tracking block);
 otherwise the block is discarded, sends no report and returns its credit.
@@ -454,7 +459,7 @@ Transform and decision
 
 ``H[r] = sum over j of (parity(r AND j) ? -D[j] : D[j])`` for r = 0 to 31, 23 bits signed. The decoded row is the r with
 the largest |H[r]| (ties to the lower r), the sign bit is 1 when that H[r] is negative, and the magnitude is |H[r]|. The
-FI report is generated in cycle ``stamp + L_FI - 1`` of the FI job, whose stamp is taken at its last read like a block's.
+FI report is generated in cycle ``stamp + 159`` of the FI job, whose stamp is taken at its last read like a block's.
 The FI unit is busy from the start of an FI job until the cycle in which its report is generated, and an FI job can
 start only while the FI unit is idle.
 
@@ -469,10 +474,11 @@ Reports and credits
 -------------------
 
 A report is generated at the end of its decision cycle (block and FI reports) or at the end of the cycle in which it is
-issued (loss reports). The report unit then works at the end of each cycle in this order:
+issued (loss reports). It passes one register, because the decision logic and the report buffer lie far apart, and
+joins the waiting reports one cycle later. The report unit works at the end of each cycle in this order:
 
 1. the report presented on ``rpt_data`` leaves if ``rpt_valid`` and ``rpt_ready`` are both high, and its credit returns;
-2. the reports generated in the cycle join the waiting reports;
+2. the reports generated in the previous cycle join the waiting reports;
 3. if no report is presented, the first waiting report is presented from the next cycle: block reports (DETECT, TRACK)
    before FI reports, FI reports before loss reports, and within a class in the order generated.
 
@@ -481,7 +487,8 @@ leaves the port, or until its decision cycle if it sends no report, so every rep
 dropped. A lost job, which never started, holds no credit; its loss report takes one when it is issued.
 
 With ``rpt_ready`` high and no report waiting ahead of it, a block report is presented in cycle ``stamp + L`` and leaves at
-the end of that cycle. That is the fixed detection latency of 40 cycles, the same at every N. An FI or loss report that
+the end of that cycle. That is the fixed detection latency of 41 cycles, the same at every N. An FI report is presented
+at ``stamp + L_FI`` at the earliest, and a loss report two cycles after it is issued. An FI or loss report that
 meets a block report waits, so it never delays one.
 
 Pipeline and detection latency
@@ -513,6 +520,8 @@ The table counts cycles from the stamp S, the cycle in which the block's last re
    * - S+39
      - decision cycle: tracker and noise update, report generated
    * - S+40
+     - report register
+   * - S+41
      - report presented at ``rpt_data``
 
 The stages after S+6 follow the last lane, N = 10. The remaining cycles are registers for the long wires between the
