@@ -62,18 +62,25 @@ Runs
    * - run
      - what it shows
    * - ``test=workload``
-     - eight carriers at 34 Msym/s in aggregate, with detections, tracking and FI; prints ``FIGURE block_cycles``,
-       ``FIGURE block_offsets`` and ``FIGURE detect_latency_cycles``
+     - eight carriers at 34 Msym/s in aggregate, with detections, tracking and FI, and the NOISE and TRACK registers of
+       every carrier read in mid-run and near the end, each NOISE value after several updates of its estimate; prints
+       ``FIGURE block_cycles``, ``FIGURE block_offsets`` and ``FIGURE detect_latency_cycles``
    * - ``test=single_carrier``
      - all 34 Msym/s on one carrier; prints the cycles per offset as ``FIGURE single_carrier_block_cycles``
    * - ``test=backpressure``
-     - ``rpt_ready`` low for over 3,000 cycles with a fast locked carrier: credits, lost tracking and FI jobs, loss reports
+     - eight fast locked carriers with ``rpt_ready`` low for 10,000 cycles, so that credits run out and tracking and FI
+       jobs are lost, then a long stall with single-cycle ``rpt_ready`` pulses, after which loss counts of 16 or more
+       pass through every waiting slot of the report FIFO
    * - ``test=core_reset``
-     - ``rst_n`` alone in mid-traffic, and a symbol in the first cycle after it ends
+     - ``rst_n`` alone in mid-traffic with reports waiting, and a symbol in the first cycle after it ends; every carrier
+       then detects an SOSF early in its new history, which a search or tracking position kept from before the reset
+       would miss
    * - ``test=axi_reset``
-     - ``axi_rst_n`` alone in mid-traffic, and an AXI access in the first cycle after it ends
+     - ``axi_rst_n`` alone in mid-traffic with reports waiting, and an AXI access in the first cycle after it ends; the
+       reset is timed so that the core first sees it in the decision cycle of a block, which is discarded
    * - ``test=config``
-     - SOSF index, threshold and enables written during a search
+     - SOSF index, threshold and enables written during a search; two SOSF index writes are timed so that the core sees
+       one in the start cycle of a tracking block and the other in the cycle after
    * - ``test=tracking``
      - lock, misses, lock loss and reacquisition
    * - ``test=fi_values``

@@ -11,8 +11,11 @@ HISTORY_WORDS = 256
 MARGIN_WORDS = 8
 SLOT = 72
 CREDITS = 8
-BLOCK_LATENCY = 40
-FI_LATENCY = 160
+BLOCK_DECISION = 39
+FI_DECISION = 159
+REPORT_STAGES = 2
+BLOCK_LATENCY = BLOCK_DECISION + REPORT_STAGES
+FI_LATENCY = FI_DECISION + REPORT_STAGES
 MASK16 = 0xFFFF
 MASK22 = (1 << 22) - 1
 MASK24 = (1 << 24) - 1
@@ -209,17 +212,15 @@ def report_type(data):
 class SfdModel:
     """Cycle-exact model of meghna_sfd at its ports"""
 
-    def __init__(self, lanes=9, latency=BLOCK_LATENCY, fi_latency=FI_LATENCY):
+    def __init__(self, lanes=9):
         assert 8 <= lanes <= 10
         self.lanes = lanes
-        self.latency = latency
-        self.fi_latency = fi_latency
         self.block_span = lanes + 268
 
     def _reset_core(self):
         if self.presented is not None:
             self.lost_reports.append(self.presented)
-        for queue in self.waiting:
+        for queue in self.report_register + self.waiting:
             self.lost_reports.extend(queue)
         for carrier in self.carriers:
             carrier.clear()
@@ -237,6 +238,7 @@ class SfdModel:
         self.skipped = 0
         self.blocks = 0
         self.presented = None
+        self.report_register = ([], [], [])
         self.waiting = ([], [], [])
         self.out_of_reset = False
         self.counter_base = 0
@@ -392,10 +394,13 @@ class SfdModel:
         self.carriers = [Carrier() for _ in range(CARRIERS)]
         self.sram = [[(0,) * 8] * HISTORY_WORDS for _ in range(CARRIERS)]
         self.presented = None
+        self.report_register = ()
         self.waiting = ()
         self.lost_reports = []
         self._reset_core()
+        registers = Configuration()
         configuration = Configuration()
+        next_configuration = configuration
         reports = []
         starts = []
         jobs = []
@@ -432,13 +437,22 @@ class SfdModel:
             return cycle < 2 or rst_n[cycle - 2] == 0
 
         for t in range(length):
-            # Update the configuration at the AXI edge
+            # Take the core's copy of the configuration, registered at the end of the previous cycle
+            configuration = next_configuration
+
+            # Update the configuration registers at the AXI edge
             if t % 2 == 0 and t >= 2:
                 if axi_in_reset(t // 2 - 1):
-                    configuration = Configuration()
+                    registers = Configuration()
                     commit_at.pop(t, None)
                 elif t in commit_at:
-                    configuration = commit_at.pop(t)
+                    registers = commit_at.pop(t)
+
+            # Register the configuration for the next core cycle, with every carrier disabled during the AXI reset
+            next_configuration = registers
+            if axi_in_reset(t // 2) and registers.enable:
+                next_configuration = registers.copy()
+                next_configuration.enable = 0
             in_reset = core_in_reset(t)
 
             # Serve an AXI access in its cycle k+1
@@ -446,7 +460,7 @@ class SfdModel:
             if access is not None:
                 for offset in range(3):
                     assert not axi_in_reset(access.start // 2 + offset), f"access at {access.start} meets AXI reset"
-                written = self._serve(access, configuration, in_reset)
+                written = self._serve(access, registers, in_reset)
                 if written is not None:
                     commit_at[t + 1] = written
 
@@ -478,10 +492,10 @@ class SfdModel:
                         job.stamp_cycle = t + 2
                         job.stamp = (t + 2 - self.counter_base) & MASK16
                         if job.kind == "fi":
-                            job.decision = t + 2 + self.fi_latency - 1
+                            job.decision = job.stamp_cycle + FI_DECISION
                             self.fi_flight = job
                         else:
-                            job.decision = t + 2 + self.latency - 1
+                            job.decision = job.stamp_cycle + BLOCK_DECISION
                             self.block_flight[job.decision] = job
                         self.stream = None
 
@@ -651,14 +665,15 @@ class SfdModel:
             if fi_done:
                 self.fi_busy = False
 
-            # Send, queue and present reports
+            # Send a report, queue those of the previous cycle and register this cycle's, then present one
             if self.presented is not None and ready[t]:
                 self.presented.left = t
                 reports.append(self.presented)
                 credit_return += 1
                 self.presented = None
             for report_class in range(3):
-                self.waiting[report_class].extend(generated[report_class])
+                self.waiting[report_class].extend(self.report_register[report_class])
+            self.report_register = generated
             if self.presented is None:
                 for queue in self.waiting:
                     if queue:
@@ -693,6 +708,7 @@ class SfdModel:
 
         unsent = ([self.presented] if self.presented is not None else []) + [report for queue in self.waiting
                                                                              for report in queue]
+        unsent += [report for queue in self.report_register for report in queue]
         return Result(reports, accesses, starts, jobs, decisions, jumps, losses, credit_trace, reset_exits,
                       self.lost_reports, unsent, length, lanes)
 

@@ -4,9 +4,9 @@ import numpy as np
 import pytest
 
 import cases
-from sfd_model import (ADDRESS_BLOCKS, ADDRESS_ENABLE, ADDRESS_ID, ADDRESS_SKIPPED, ADDRESS_STATUS, CLASS_BLOCK,
-                       CLASS_FI, CLASS_LOSS, REPORT_DETECT, REPORT_FI, REPORT_LOSS, REPORT_TRACK, RESPONSE_SLVERR,
-                       SfdModel, report_type)
+from sfd_model import (ADDRESS_BLOCKS, ADDRESS_ENABLE, ADDRESS_ID, ADDRESS_SKIPPED, ADDRESS_STATUS, BLOCK_LATENCY,
+                       CLASS_BLOCK, CLASS_FI, CLASS_LOSS, FI_LATENCY, REPORT_DETECT, REPORT_FI, REPORT_LOSS,
+                       REPORT_TRACK, RESPONSE_SLVERR, SfdModel, report_type)
 from waveform import CarrierSignal, CaseBuilder, regular_cycles
 
 REPORT_CLASS = {REPORT_DETECT: CLASS_BLOCK, REPORT_TRACK: CLASS_BLOCK, REPORT_FI: CLASS_FI, REPORT_LOSS: CLASS_LOSS}
@@ -131,15 +131,19 @@ def test_losses_reported(backpressure):
 
 
 def check_report_order(result, ready):
-    """Every presented report is the first waiting one by class, then by age, and leaves at the first ready"""
+    """Every presented report is the first waiting one by class, then by age, and leaves at the first ready
+
+    A report joins the waiting reports at the end of the cycle after it is generated, so it can be presented from
+    two cycles after it is generated.
+    """
     reports = sorted(result.reports, key=lambda report: report.presented)
     for index, report in enumerate(reports):
-        assert report.presented > report.generated
+        assert report.presented >= report.generated + 2
         assert ready[report.left] and not ready[report.presented:report.left].any()
         if index:
             assert report.presented > reports[index - 1].left
         for later in reports[index + 1:]:
-            if later.generated < report.presented:
+            if later.generated + 1 < report.presented:
                 rank = (REPORT_CLASS[report_type(report.data)], report.generated)
                 assert rank <= (REPORT_CLASS[report_type(later.data)], later.generated)
 
@@ -160,7 +164,7 @@ def test_loss_counts_through_every_slot(backpressure):
     # The slots never hold more reports than the credits allow
     placed = cases.report_slots(result)
     for report, slot in placed:
-        assert 0 <= slot < cases.REPORT_SLOTS and report.presented > report.generated + 1
+        assert 0 <= slot < cases.REPORT_SLOTS and report.presented > report.generated + 2
 
     # Without the pulses the counts stay small and the check fails
     builder.stimulus.ready[builder.pulses] = 0
@@ -189,6 +193,34 @@ def test_core_reset_clears_every_pointer():
     assert any("does not first detect" in problem for problem in problems)
 
 
+def test_configuration_writes_next_to_block_starts():
+    builder, result = cases.search_config(9, cases.SEEDS["config"])
+    assert cases.check_index_writes(builder, result) == []
+    outcomes = {}
+    for cycle, carrier in builder.index_writes:
+        job = next(job for job in result.jobs if job.carrier == carrier and job.start in (cycle + 4, cycle + 5))
+        outcomes[job.start - cycle] = next(d[4] for d in result.decisions if d[0] == job.decision and d[2] == carrier)
+    assert outcomes[5] == "miss" and outcomes[4][0] == "hit"
+
+    # Writes placed one AXI cycle early no longer meet the block starts, and the check fails
+    moved = cases.build_config(9, cases.SEEDS["config"],
+                               index_writes=[(cycle - 2, carrier) for cycle, carrier in builder.index_writes])
+    problems = cases.check_index_writes(moved, SfdModel(9).run(moved.stimulus, moved.accesses))
+    assert any("not a" in problem or "no tracking block" in problem for problem in problems)
+
+
+def test_axi_reset_discards_the_block_decided_in_its_second_core_cycle():
+    builder, result = cases.search_reset("axi_reset", 9, cases.SEEDS["axi_reset"])
+    assert cases.check_case("axi_reset", builder, result) == []
+    decided = [decision for decision in result.decisions if decision[0] == builder.event + 5]
+    assert decided and decided[0][4] == "discarded"
+
+    # The same reset two cycles later lets that block's report through, and the check fails
+    late = cases.build_axi_reset(9, cases.SEEDS["axi_reset"], reset_start=builder.event + 2)
+    late_result = SfdModel(9).run(late.stimulus, late.accesses)
+    assert any("no block discarded" in problem for problem in cases.check_case("axi_reset", late, late_result))
+
+
 def test_estimates_read_after_updates():
     builder = cases.build_workload(9, cases.SEEDS["workload"], length=160_000)
     result = SfdModel(9).run(builder.stimulus, builder.accesses)
@@ -211,32 +243,79 @@ def test_block_report_before_fi_report():
                  if report.generated == cycle and report_type(report.data) in (REPORT_DETECT, REPORT_TRACK))
     fi = next(report for report in result.reports
               if report.generated == cycle and report_type(report.data) == REPORT_FI)
-    assert block.left == cycle + 1 == block.stamp_cycle + 40
-    assert fi.left == cycle + 2
+    assert block.left == cycle + 2 == block.stamp_cycle + 41
+    assert fi.left == cycle + 3
 
 
 def test_fixed_latencies():
+    assert (BLOCK_LATENCY, FI_LATENCY) == (41, 161)
     builder = one_carrier_case(30_000, 8, 3, superframes=(700, 2200))
     result = SfdModel(9).run(builder.stimulus, builder.accesses)
     blocks = [report for report in result.reports if report_type(report.data) in (REPORT_DETECT, REPORT_TRACK)]
     fi = [report for report in result.reports if report_type(report.data) == REPORT_FI]
     assert len(blocks) >= 2 and len(fi) >= 1
-    assert all(report.left - report.stamp_cycle == 40 for report in blocks)
-    assert all(report.left - report.stamp_cycle == 160 for report in fi)
+    assert all(report.left - report.stamp_cycle == 41 for report in blocks)
+    assert all(report.left - report.stamp_cycle == 161 for report in fi)
     assert all(report.data & 0xFFFF == (report.stamp_cycle - result.reset_exits[0]) & 0xFFFF
                for report in result.reports)
 
+    # Decisions stay at stamp + 39 and stamp + 159, two cycles before the report is presented
+    decided = [job for job in result.jobs if job.stamp_cycle]
+    assert {job.kind for job in decided} == {"acquire", "track", "fi"}
+    for job in decided:
+        assert job.decision == job.stamp_cycle + (159 if job.kind == "fi" else 39)
+    decision_cycles = {cycle for cycle, _, _, _, _ in result.decisions}
+    assert all(report.left - 2 in decision_cycles for report in blocks + fi)
 
-def test_enable_seen_four_cycles_after_access():
+
+def test_report_register(backpressure):
+    builder, result = backpressure
+    check_report_order(result, builder.stimulus.ready)
+
+    # Every kind of report is presented two cycles after it is generated when nothing waits ahead of it
+    for kind in (REPORT_DETECT, REPORT_TRACK, REPORT_FI, REPORT_LOSS):
+        delays = [report.presented - report.generated for report in result.reports if report_type(report.data) == kind]
+        assert min(delays) == 2, kind
+
+    # A reportless block returns its credit at its decision, stamp + 39
+    for cycle, kind, carrier, _, outcome in result.decisions:
+        if kind != "fi" and outcome in ("discarded", "estimate", "quiet"):
+            job = next(job for job in result.jobs if job.decision == cycle and job.kind == kind)
+            assert cycle == job.stamp_cycle + 39
+
+
+def test_enable_seen_five_cycles_after_access():
     builder = CaseBuilder("enable", 400)
     builder.reset_core(0, 8)
     builder.reset_axi(0, 8)
     builder.write(100, ADDRESS_ENABLE, 0x01)
+    builder.read(110, ADDRESS_ENABLE)
     symbols = np.ones((20, 2), dtype=np.int64)
     builder.play(0, symbols, np.arange(96, 116))
     model = SfdModel(9)
-    model.run(builder.stimulus, builder.accesses)
-    assert model.carriers[0].symbols == 116 - 103
+    result = model.run(builder.stimulus, builder.accesses)
+
+    # The symbol accepted at the end of cycle 104 is the first one stored, since cycle 105 sees the enable
+    assert model.carriers[0].symbols == 116 - 104
+    assert result.accesses[1].expected_data == 0x01
+
+
+def test_axi_reset_disables_carriers_from_its_second_core_cycle():
+    # axi_rst_n low from cycle 200 puts the AXI domain in reset from cycle 204, and the core's copy drops at 205
+    builder = CaseBuilder("axi", 400)
+    builder.reset_core(0, 8)
+    builder.reset_axi(0, 8)
+    builder.write(100, ADDRESS_ENABLE, 0x01)
+    builder.reset_axi(200, 220)
+    symbols = np.ones((40, 2), dtype=np.int64)
+    builder.play(0, symbols, np.arange(120, 200, 2))
+    symbols_stored = {}
+    for length in (204, 205, 206, 207):
+        model = SfdModel(9)
+        model.run(builder.stimulus, builder.accesses, length=length)
+        symbols_stored[length] = model.carriers[0].symbols
+    assert symbols_stored[204] == symbols_stored[205] == 40
+    assert symbols_stored[206] == symbols_stored[207] == 0
 
 
 def test_reset_timing():

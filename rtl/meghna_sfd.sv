@@ -94,6 +94,7 @@ module meghna_sfd #(
     logic [7:0][2:0]  miss_count;
     logic [7:0][23:0] expected_position;
     logic [7:0]       miss_ends_lock;
+    logic [23:0]      detected_position;
     logic             decision_lock;
     logic             decision_track_hit;
     logic             decision_track_miss;
@@ -141,8 +142,12 @@ module meghna_sfd #(
 
     assign sym_ready = !core_in_reset;
 
-    // Configuration and status registers
+    // Configuration and status registers, and the core's copy of the configuration
     logic [7:0]       enable_register;
+    logic [7:0]       threshold_register;
+    logic [2:0]       miss_limit_register;
+    logic [7:0][7:0]  sosf_index_register;
+    logic [7:0][23:0] superframe_length_register;
     logic [7:0]       carrier_enable;
     logic [7:0]       threshold;
     logic [2:0]       miss_limit;
@@ -180,14 +185,39 @@ module meghna_sfd #(
         .expected_position (expected_position),
         .noise             (noise),
         .carrier_enable    (enable_register),
-        .threshold         (threshold),
-        .miss_limit        (miss_limit),
-        .sosf_index        (sosf_index),
-        .superframe_length (superframe_length)
+        .threshold         (threshold_register),
+        .miss_limit        (miss_limit_register),
+        .sosf_index        (sosf_index_register),
+        .superframe_length (superframe_length_register)
     );
 
-    // Disable every carrier while the AXI domain is in reset
-    assign carrier_enable = enable_register & {8{!axi_in_reset}};
+    // Mark the AXI cycle after a register write or a reset cycle
+    logic configuration_written;
+
+    always_ff @(posedge axi_clk) begin
+        configuration_written <= axi_reset || (s_axil_awready && s_axil_wready);
+    end
+
+    // Copy the configuration into the core domain
+    // The copy loads in the AXI cycle after a write or a reset cycle and while the AXI domain is in reset,
+    // which covers every change of its source, even after a reset of one cycle. It has no core reset, because
+    // a core reset keeps the configuration.
+    logic configuration_clock;
+
+    sfd_clock_gate configuration_clock_gate (
+        .clk         (clk),
+        .enable      (configuration_written || axi_in_reset),
+        .test_enable (scan_enable),
+        .gated_clock (configuration_clock)
+    );
+
+    always_ff @(posedge configuration_clock) begin
+        carrier_enable <= enable_register & {8{!axi_in_reset}};
+        threshold <= threshold_register;
+        miss_limit <= miss_limit_register;
+        sosf_index <= sosf_index_register;
+        superframe_length <= superframe_length_register;
+    end
 
     // Symbol ingress
     logic             write_valid;
@@ -312,6 +342,8 @@ module meghna_sfd #(
 
     // Block datapath
 
+    logic                        result_ahead;
+    logic [3:0]                  result_best_lane;
     logic                        result_valid;
     logic                        result_hit;
     logic [3:0]                  result_lane;
@@ -452,6 +484,8 @@ module meghna_sfd #(
         .read_select           (read_select),
         .read_re               (read_re),
         .read_im               (read_im),
+        .result_ahead          (result_ahead),
+        .result_best_lane      (result_best_lane),
         .result_valid          (result_valid),
         .result_hit            (result_hit),
         .result_lane           (result_lane),
@@ -548,15 +582,17 @@ module meghna_sfd #(
         .locked                 (locked),
         .miss_ends_lock         (miss_ends_lock),
         .tracking_lost          (tracking_lost),
+        .result_ahead           (result_ahead),
+        .result_best_lane       (result_best_lane),
         .result_valid           (result_valid),
         .result_hit             (result_hit),
-        .result_lane            (result_lane),
         .result_bin             (result_bin),
         .result_reference_re    (result_reference_re),
         .result_reference_im    (result_reference_im),
         .result_carrier         (result_carrier),
         .result_position        (result_position),
         .result_tracking        (result_tracking),
+        .detected_position      (detected_position),
         .decision_lock          (decision_lock),
         .decision_track_hit     (decision_track_hit),
         .decision_track_miss    (decision_track_miss),
@@ -603,6 +639,7 @@ module meghna_sfd #(
         .threshold                (threshold),
         .start_block              (start_block),
         .start_select             (start_select),
+        .result_ahead             (result_ahead),
         .result_carrier           (result_carrier),
         .result_noise_sample      (result_noise_sample),
         .decision_estimate_load   (decision_estimate_load),
@@ -621,9 +658,10 @@ module meghna_sfd #(
         .carrier_enable           (carrier_enable),
         .superframe_length        (superframe_length),
         .miss_limit               (miss_limit),
+        .result_ahead             (result_ahead),
+        .result_best_lane         (result_best_lane),
         .result_valid             (result_valid),
         .result_hit               (result_hit),
-        .result_lane              (result_lane),
         .result_carrier           (result_carrier),
         .result_position          (result_position),
         .result_tracking          (result_tracking),
@@ -633,6 +671,7 @@ module meghna_sfd #(
         .miss_count               (miss_count),
         .expected_position        (expected_position),
         .miss_ends_lock           (miss_ends_lock),
+        .detected_position        (detected_position),
         .decision_lock            (decision_lock),
         .decision_track_hit       (decision_track_hit),
         .decision_track_miss      (decision_track_miss),

@@ -11,6 +11,7 @@ module sfd_noise_est (
     input  logic             start_block,
     input  logic [7:0]       start_select,
 
+    input  logic             result_ahead,
     input  logic [2:0]       result_carrier,
     input  logic [31:0]      result_noise_sample,
     input  logic             decision_estimate_load,
@@ -22,13 +23,36 @@ module sfd_noise_est (
     output logic             job_estimate_valid
 );
 
+    // Decode the deciding carrier in the cycle before the decision
+    logic       select_clock;
+    logic [7:0] decision_select;
+
+    sfd_clock_gate select_clock_gate (
+        .clk         (clk),
+        .enable      (result_ahead),
+        .test_enable (scan_enable),
+        .gated_clock (select_clock)
+    );
+
+    always_ff @(posedge select_clock) begin
+        decision_select <= 8'd1 << result_carrier;
+    end
+
     // Move the estimate a sixteenth of the way to the sample
     // noise + ((sample - noise) >>> 4) equals (15 noise + sample) >> 4, which needs one adder instead of two.
     logic [31:0] decided_noise;
     logic [35:0] weighted_sum;
     logic [31:0] updated_noise;
 
-    assign decided_noise = noise[result_carrier];
+    always_comb begin
+        decided_noise = 32'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (decision_select[c]) begin
+                decided_noise = decided_noise | noise[c];
+            end
+        end
+    end
+
     assign weighted_sum = {decided_noise, 4'd0} - 36'(decided_noise) + 36'(result_noise_sample);
     assign updated_noise = weighted_sum[35:4];
 
@@ -38,7 +62,7 @@ module sfd_noise_est (
         logic        noise_clock;
         logic [31:0] estimate;
 
-        assign decided = result_carrier == 3'(c);
+        assign decided = decision_select[c];
         assign clear = reset || !carrier_enable[c];
 
         sfd_clock_gate noise_clock_gate (

@@ -18,6 +18,8 @@ module sfd_power_det #(
     output logic [READ_CYCLES-1:0] read_select,
     input  logic [2:0][18:0]       read_re,
     input  logic [2:0][18:0]       read_im,
+    output logic                   result_ahead,
+    output logic [3:0]             result_best_lane,
     output logic                   result_valid,
     output logic                   result_hit,
     output logic [3:0]             result_lane,
@@ -393,6 +395,10 @@ module sfd_power_det #(
             end
         end
     end
+
+    // Announce the decision one cycle ahead, with the best lane that already stands
+    assign result_ahead = step == DECISION;
+    assign result_best_lane = best_lane;
 
     // Drive the result, zero where there is no hit
     assign result_hit = hit;

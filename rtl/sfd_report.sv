@@ -42,6 +42,8 @@ module sfd_report #(
     localparam logic [3:0] HALF_LANES = 4'(NUM_LANES / 2);
 
     // Format the reports generated in this cycle: block, FI and loss, in order of precedence
+    logic [2:0]       formed_valid;
+    logic [2:0][63:0] formed_data;
     logic [2:0]       generated_valid;
     logic [2:0][63:0] generated_data;
     logic [63:0]      detect_data;
@@ -56,10 +58,38 @@ module sfd_report #(
 
     assign fi_level = (fi_magnitude[22:21] != 2'd0) ? 12'hFFF : fi_magnitude[20:9];
 
-    assign generated_valid = {loss_valid, fi_valid, block_valid};
-    assign generated_data[0] = block_tracking ? track_data : detect_data;
-    assign generated_data[1] = {3'd3, fi_carrier, fi_value, fi_position, fi_level, fi_stamp};
-    assign generated_data[2] = {3'd4, loss_carrier, loss_kind, loss_count, 33'd0, loss_stamp};
+    assign formed_valid = {loss_valid, fi_valid, block_valid};
+    assign formed_data[0] = block_tracking ? track_data : detect_data;
+    assign formed_data[1] = {3'd3, fi_carrier, fi_value, fi_position, fi_level, fi_stamp};
+    assign formed_data[2] = {3'd4, loss_carrier, loss_kind, loss_count, 33'd0, loss_stamp};
+
+    // Register the new reports before they join the waiting ones
+    // The decision logic and the report buffer lie far apart, so the reports take one cycle to get here.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            generated_valid <= 3'd0;
+        end else begin
+            generated_valid <= formed_valid;
+        end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : arrival
+        logic        arrival_clock;
+        logic [63:0] data;
+
+        sfd_clock_gate arrival_clock_gate (
+            .clk         (clk),
+            .enable      (formed_valid[k]),
+            .test_enable (scan_enable),
+            .gated_clock (arrival_clock)
+        );
+
+        always_ff @(posedge arrival_clock) begin
+            data <= formed_data[k];
+        end
+
+        assign generated_data[k] = data;
+    end
 
     // Waiting reports, each with its class and age
     logic [SLOTS-1:0]            slot_valid;

@@ -19,15 +19,17 @@ module sfd_search_ctrl #(
     input  logic [7:0]       miss_ends_lock,
     output logic [7:0]       tracking_lost,
 
+    input  logic             result_ahead,
+    input  logic [3:0]       result_best_lane,
     input  logic             result_valid,
     input  logic             result_hit,
-    input  logic [3:0]       result_lane,
     input  logic [2:0]       result_bin,
     input  logic [18:0]      result_reference_re,
     input  logic [18:0]      result_reference_im,
     input  logic [2:0]       result_carrier,
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
+    input  logic [23:0]      detected_position,
     input  logic             decision_lock,
     input  logic             decision_track_hit,
     input  logic             decision_track_miss,
@@ -89,6 +91,7 @@ module sfd_search_ctrl #(
     // block in ACQUIRE and the tracking block in LOCKED. The block is complete when u is negative, and the
     // distance of a jump is ~u, so every start condition is a compare against a constant.
     logic [7:0][23:0] block_offset;
+    logic [7:0]       offset_lost;
     logic [7:0]       advance;
     logic [7:0]       tracking_in_flight;
 
@@ -110,7 +113,9 @@ module sfd_search_ctrl #(
     logic [2:0]       fi_pending_bin;
     logic [18:0]      fi_pending_reference_re;
     logic [18:0]      fi_pending_reference_im;
-    logic [23:0]      fi_offset;
+    logic [23:0]      fi_first_offset;
+    logic [23:0]      fi_last_offset;
+    logic             fi_first_lost;
     logic             fi_busy;
 
     logic [3:0]       credits;
@@ -121,6 +126,23 @@ module sfd_search_ctrl #(
     logic             read_first;
     logic             read_fi;
 
+    // Add with a parallel-prefix carry, for the sums that close a cycle
+    function automatic logic [31:0] fast_sum(input logic [31:0] first, input logic [31:0] second);
+        logic [31:0] carry_generate;
+        logic [31:0] carry_propagate;
+        logic [31:0] half_sum;
+        half_sum = first ^ second;
+        carry_generate = first & second;
+        carry_propagate = half_sum;
+        for (int distance = 1; distance < 32; distance = distance * 2) begin
+            for (int i = 31; i >= distance; i--) begin
+                carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - distance]);
+                carry_propagate[i] = carry_propagate[i] & carry_propagate[i - distance];
+            end
+        end
+        return half_sum ^ {carry_generate[30:0], 1'b0};
+    endfunction
+
     // Decode writes of this cycle
     for (genvar c = 0; c < 8; c++) begin : write_decode
         assign write_hit[c] = write_valid && write_carrier == 3'(c);
@@ -129,7 +151,7 @@ module sfd_search_ctrl #(
     // Evaluate the start conditions of each carrier's next block
     for (genvar c = 0; c < 8; c++) begin : block_state
         assign block_complete[c] = block_offset[c][23] && !advance[c];
-        assign block_lost[c] = block_offset[c] >= LOST_LOW && block_offset[c] <= LOST_HIGH && !advance[c];
+        assign block_lost[c] = offset_lost[c] && !advance[c];
 
         assign acquire[c] = carrier_enable[c] && !locked[c];
         assign trackable[c] = carrier_enable[c] && locked[c] && !tracking_in_flight[c];
@@ -139,19 +161,15 @@ module sfd_search_ctrl #(
         assign acquire_ready[c] = acquire[c] && block_complete[c] && !block_lost[c];
     end
 
-    // Evaluate the pending FI job, whose offset is q - 4W
+    // Evaluate the pending FI job, whose offsets are q + 270 - 4W and q + 719 - 4W
     logic        fi_enabled;
     logic        fi_complete;
     logic        fi_lost;
     logic        fi_ready;
-    logic [23:0] fi_last_offset;
-    logic [23:0] fi_first_offset;
 
     assign fi_enabled = fi_pending && carrier_enable[fi_pending_carrier];
-    assign fi_last_offset = fi_offset + FIELD_LAST;
-    assign fi_first_offset = fi_offset + FIELD_FIRST;
     assign fi_complete = fi_last_offset[23];
-    assign fi_lost = fi_enabled && fi_first_offset[23:2] >= FIELD_LOST_LOW && fi_first_offset[23:2] <= FIELD_LOST_HIGH;
+    assign fi_lost = fi_enabled && fi_first_lost;
     assign fi_ready = fi_enabled && fi_complete && !fi_lost && !fi_busy;
 
     // Choose the tracking block of the lowest carrier
@@ -167,16 +185,28 @@ module sfd_search_ctrl #(
     end
 
     // Choose the acquisition block in round-robin order
+    // The first ready carrier from the pointer on wins, else the first ready carrier from 0.
     logic [7:0] acquire_choice;
+    logic [7:0] acquire_upper;
+    logic [7:0] upper_choice;
+    logic [7:0] lower_choice;
+
+    assign acquire_upper = acquire_ready & (8'hFF << round_robin);
 
     always_comb begin
-        acquire_choice = 8'd0;
-        for (int step = 7; step >= 0; step--) begin
-            if (acquire_ready[3'(round_robin + 3'(step))]) begin
-                acquire_choice = 8'd1 << 3'(round_robin + 3'(step));
+        upper_choice = 8'd0;
+        lower_choice = 8'd0;
+        for (int c = 7; c >= 0; c--) begin
+            if (acquire_upper[c]) begin
+                upper_choice = 8'd1 << c;
+            end
+            if (acquire_ready[c]) begin
+                lower_choice = 8'd1 << c;
             end
         end
     end
+
+    assign acquire_choice = (|acquire_upper) ? upper_choice : lower_choice;
 
     // Apply the start priority
     logic       credit_free;
@@ -288,92 +318,122 @@ module sfd_search_ctrl #(
         end
     end
 
-    // Form the carrier's new offset at a block decision, and the offset of a new FI job
-    // Both fold p + k and -4W' into one carry-save sum, because the decision arrives late in the cycle. A hit
-    // gives q + SF_LENGTH - N/2, and the FI job q. A miss that keeps the lock gives p + SF_LENGTH, since the
-    // tracking block sits at e - N/2, and a miss that ends it gives p + N.
+    // Form the position terms of a decision in the cycle before it
+    // Each base holds p + k or p plus the constants of its case, so the decision cycle adds only SF_LENGTH,
+    // -4W and the write of the cycle. The best lane stands before the hit is known and is used only on a hit.
+    logic        base_clock;
+    logic [23:0] hit_base;
+    logic [23:0] keep_base;
+    logic [23:0] end_base;
+    logic [23:0] fi_first_base;
+    logic [23:0] fi_last_base;
+    logic [23:0] ahead_position;
+    logic [7:0]  decision_select;
     logic [21:0] decision_count;
+
+    assign ahead_position = result_position + 24'(result_best_lane);
+
+    sfd_clock_gate base_clock_gate (
+        .clk         (clk),
+        .enable      (result_ahead),
+        .test_enable (scan_enable),
+        .gated_clock (base_clock)
+    );
+
+    always_ff @(posedge base_clock) begin
+        hit_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
+        keep_base <= result_position + BLOCK_SPAN + 24'd1;
+        end_base <= result_position + LANE_STEP + BLOCK_SPAN + 24'd1;
+        fi_first_base <= ahead_position + FIELD_FIRST + 24'd1;
+        fi_last_base <= ahead_position + FIELD_LAST + 24'd1;
+    end
+
+    // Decode the deciding carrier, and take its word count as it will stand in the decision cycle
+    // The count follows the word counter's own rule, cleared while the carrier is disabled and stepped by a write.
+    always_ff @(posedge base_clock) begin
+        decision_select <= 8'd1 << result_carrier;
+        if (carrier_enable[result_carrier]) begin
+            decision_count <= word_count[result_carrier] + 22'(write_hit[result_carrier]);
+        end else begin
+            decision_count <= 22'd0;
+        end
+    end
+
+    // Form the carrier's new offset at a block decision, and the offsets of a new FI job
+    // A hit gives q + SF_LENGTH - N/2, a miss that keeps the lock p + SF_LENGTH, since the tracking block
+    // sits at e - N/2, and a miss that ends it p + N. The last case has its own adder, so the miss limit
+    // selects between two finished sums.
     logic        decision_write;
     logic [23:0] decision_length;
     logic        decision_ends_lock;
     logic [23:0] decision_offset;
-    logic [23:0] new_fi_offset;
-    logic [23:0] new_fi_position;
+    logic [23:0] new_fi_first_offset;
+    logic [23:0] new_fi_last_offset;
 
-    assign decision_count = word_count[result_carrier];
-    assign decision_write = write_hit[result_carrier];
-    assign decision_length = superframe_length[result_carrier];
-    assign decision_ends_lock = miss_ends_lock[result_carrier];
+    assign decision_write = |(write_hit & decision_select);
+    assign decision_ends_lock = |(miss_ends_lock & decision_select);
+
+    always_comb begin
+        decision_length = 24'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (decision_select[c]) begin
+                decision_length = decision_length | superframe_length[c];
+            end
+        end
+    end
+
+    function automatic logic [47:0] carry_save(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+        logic [23:0] sum;
+        logic [23:0] carry;
+        sum = first ^ second ^ third;
+        carry = ((first & second) | (first & third) | (second & third)) << 1;
+        return {carry, sum};
+    endfunction
 
     always_comb begin
         logic [23:0] count_term;
-        logic [23:0] lane_term;
-        logic [23:0] write_constant;
-        logic [23:0] short_constant;
-        logic [23:0] length_constant;
-        logic [23:0] sum_1;
-        logic [23:0] carry_1;
-        logic [23:0] short_sum;
-        logic [23:0] short_carry;
-        logic [23:0] fi_sum;
-        logic [23:0] fi_carry;
-        logic [23:0] sum_2;
-        logic [23:0] carry_2;
-        logic [23:0] sum_3;
-        logic [23:0] carry_3;
+        logic [23:0] write_term;
+        logic [23:0] length_base;
+        logic [47:0] length_1;
+        logic [47:0] length_2;
+        logic [47:0] short_1;
+        logic [47:0] first_1;
+        logic [47:0] last_1;
         logic [23:0] short_offset;
         logic [23:0] length_offset;
 
         count_term = ~{decision_count, 2'b00};
-        if (result_hit) begin
-            lane_term = 24'(result_lane);
-        end else if (decision_ends_lock) begin
-            lane_term = LANE_STEP;
-        end else begin
-            lane_term = 24'(HALF_LANES);
-        end
-        write_constant = decision_write ? 24'hFFFFFD : 24'd1;
-        short_constant = write_constant + BLOCK_SPAN;
-        length_constant = short_constant - 24'(HALF_LANES);
+        write_term = decision_write ? 24'hFFFFFC : 24'd0;
+        length_base = result_hit ? hit_base : keep_base;
 
-        sum_1 = result_position ^ lane_term ^ count_term;
-        carry_1 = ((result_position & lane_term) | (result_position & count_term) | (lane_term & count_term)) << 1;
+        length_1 = carry_save(length_base, decision_length, count_term);
+        length_2 = carry_save(length_1[23:0], length_1[47:24], write_term);
+        length_offset = 24'(fast_sum(32'(length_2[23:0]), 32'(length_2[47:24])));
 
-        fi_sum = sum_1 ^ carry_1 ^ write_constant;
-        fi_carry = ((sum_1 & carry_1) | (sum_1 & write_constant) | (carry_1 & write_constant)) << 1;
-        new_fi_offset = fi_sum + fi_carry;
+        short_1 = carry_save(end_base, count_term, write_term);
+        short_offset = 24'(fast_sum(32'(short_1[23:0]), 32'(short_1[47:24])));
 
-        short_sum = sum_1 ^ carry_1 ^ short_constant;
-        short_carry = ((sum_1 & carry_1) | (sum_1 & short_constant) | (carry_1 & short_constant)) << 1;
-        short_offset = short_sum + short_carry;
+        first_1 = carry_save(fi_first_base, count_term, write_term);
+        new_fi_first_offset = 24'(fast_sum(32'(first_1[23:0]), 32'(first_1[47:24])));
 
-        sum_2 = sum_1 ^ carry_1 ^ decision_length;
-        carry_2 = ((sum_1 & carry_1) | (sum_1 & decision_length) | (carry_1 & decision_length)) << 1;
-        sum_3 = sum_2 ^ carry_2 ^ length_constant;
-        carry_3 = ((sum_2 & carry_2) | (sum_2 & length_constant) | (carry_2 & length_constant)) << 1;
-        length_offset = sum_3 + carry_3;
+        last_1 = carry_save(fi_last_base, count_term, write_term);
+        new_fi_last_offset = 24'(fast_sum(32'(last_1[23:0]), 32'(last_1[47:24])));
 
         decision_offset = (!result_hit && decision_ends_lock) ? short_offset : length_offset;
     end
 
-    assign new_fi_position = result_position + 24'(result_lane);
-
-    // Step the offset of the written carrier and of the carrier that started an acquisition block
-    // At most one carrier is written and one advances in a cycle, so they share one adder each.
-    logic [23:0] written_offset;
+    // Step the offset of the carrier that started an acquisition block, with and without a write
+    // At most one carrier advances in a cycle, so it shares the two adders, and the write only selects.
     logic [23:0] advanced_offset;
     logic        advanced_write;
-    logic [23:0] written_step;
     logic [23:0] advanced_step;
+    logic [23:0] advanced_plain;
+    logic [23:0] advanced_written;
 
     always_comb begin
-        written_offset = 24'd0;
         advanced_offset = 24'd0;
         advanced_write = 1'b0;
         for (int c = 0; c < 8; c++) begin
-            if (write_hit[c]) begin
-                written_offset = written_offset | block_offset[c];
-            end
             if (advance[c]) begin
                 advanced_offset = advanced_offset | block_offset[c];
                 advanced_write = advanced_write | write_hit[c];
@@ -381,8 +441,9 @@ module sfd_search_ctrl #(
         end
     end
 
-    assign written_step = written_offset - 24'd4;
-    assign advanced_step = advanced_offset + (advanced_write ? LANE_STEP - 24'd4 : LANE_STEP);
+    assign advanced_plain = advanced_offset + LANE_STEP;
+    assign advanced_written = advanced_offset + LANE_STEP - 24'd4;
+    assign advanced_step = advanced_write ? advanced_written : advanced_plain;
 
     // Update each carrier's block offset
     logic fi_create;
@@ -391,36 +452,50 @@ module sfd_search_ctrl #(
 
     for (genvar c = 0; c < 8; c++) begin : block_update
         logic        decided;
-        logic [23:0] step;
         logic [23:0] write_term;
-        logic [23:0] sum;
-        logic [23:0] carry;
+        logic [47:0] length_terms;
+        logic [23:0] length_step;
+        logic [23:0] short_step;
         logic [23:0] lost_step;
+        logic [23:0] written_step;
 
-        assign decided = result_carrier == 3'(c) && (fi_create || decision_track_miss);
+        assign decided = decision_select[c] && (fi_create || decision_track_miss);
 
         // Step a lost tracking block by N if it ends the lock, by SF_LENGTH if not
-        // The operands do not depend on the loss, so the sum is ready when the loss is known.
-        assign step = miss_ends_lock[c] ? LANE_STEP : superframe_length[c];
+        // Both sums are formed, so the miss limit only selects one.
         assign write_term = write_hit[c] ? 24'hFFFFFC : 24'd0;
-        assign sum = block_offset[c] ^ step ^ write_term;
-        assign carry = ((block_offset[c] & step) | (block_offset[c] & write_term) | (step & write_term)) << 1;
-        assign lost_step = sum + carry;
+        assign length_terms = carry_save(block_offset[c], superframe_length[c], write_term);
+        assign length_step = 24'(fast_sum(32'(length_terms[23:0]), 32'(length_terms[47:24])));
+        assign short_step = write_hit[c] ? block_offset[c] + LANE_STEP - 24'd4 : block_offset[c] + LANE_STEP;
+        assign lost_step = miss_ends_lock[c] ? short_step : length_step;
 
-        always_ff @(posedge clk) begin
+        // Step the offset of a written carrier
+        assign written_step = block_offset[c] - 24'd4;
+
+        logic [23:0] next_offset;
+
+        always_comb begin
             if (reset || !carrier_enable[c]) begin
-                block_offset[c] <= BLOCK_SPAN;
+                next_offset = BLOCK_SPAN;
             end else if (decided) begin
-                block_offset[c] <= decision_offset;
+                next_offset = decision_offset;
             end else if (jump[c]) begin
-                block_offset[c] <= write_hit[c] ? 24'hFFFFFB : 24'hFFFFFF;
+                next_offset = write_hit[c] ? 24'hFFFFFB : 24'hFFFFFF;
             end else if (tracking_lost[c]) begin
-                block_offset[c] <= lost_step;
+                next_offset = lost_step;
             end else if (advance[c]) begin
-                block_offset[c] <= advanced_step;
+                next_offset = advanced_step;
             end else if (write_hit[c]) begin
-                block_offset[c] <= written_step;
+                next_offset = written_step;
+            end else begin
+                next_offset = block_offset[c];
             end
+        end
+
+        // Register the loss range of the new offset with it
+        always_ff @(posedge clk) begin
+            block_offset[c] <= next_offset;
+            offset_lost[c] <= next_offset >= LOST_LOW && next_offset <= LOST_HIGH;
         end
 
         // Hold the acquisition step for one cycle after a start
@@ -438,59 +513,51 @@ module sfd_search_ctrl #(
                 tracking_in_flight[c] <= 1'b0;
             end else if (start_track && block_choice[c]) begin
                 tracking_in_flight[c] <= 1'b1;
-            end else if (result_valid && result_tracking && result_carrier == 3'(c)) begin
+            end else if (result_valid && result_tracking && decision_select[c]) begin
                 tracking_in_flight[c] <= 1'b0;
             end
         end
     end
 
     // Count skipped offsets
-    // The jumps of a cycle are reduced to two carry-save vectors that join the count in the next cycle. The count
-    // presented adds them, so it includes every jump of the cycles before.
-    logic [26:0] pending_sum;
-    logic [26:0] pending_carry;
-    logic [31:0] skipped_base;
-    logic [26:0] jump_sum;
-    logic [26:0] jump_carry;
-
-    function automatic logic [53:0] compress(input logic [26:0] first, input logic [26:0] second, input logic [26:0] third);
-        logic [26:0] sum;
-        logic [26:0] carry;
+    // The jumps of a cycle and the count are reduced to two carry-save vectors, so one adder closes the count.
+    function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second, input logic [31:0] third);
+        logic [31:0] sum;
+        logic [31:0] carry;
         sum = first ^ second ^ third;
         carry = ((first & second) | (first & third) | (second & third)) << 1;
         return {carry, sum};
     endfunction
 
+    logic [31:0] skipped_next;
+
     always_comb begin
-        logic [7:0][26:0] operand;
-        logic [5:0][26:0] level_1;
-        logic [3:0][26:0] level_2;
-        logic [2:0][26:0] level_3;
+        logic [8:0][31:0] operand;
+        logic [5:0][31:0] level_1;
+        logic [3:0][31:0] level_2;
+        logic [2:0][31:0] level_3;
+        logic [1:0][31:0] level_4;
 
         for (int c = 0; c < 8; c++) begin
-            operand[c] = jump[c] ? {3'd0, ~block_offset[c]} : 27'd0;
+            operand[c] = jump[c] ? {8'd0, ~block_offset[c]} : 32'd0;
         end
+        operand[8] = skipped_count;
         level_1[1:0] = compress(operand[0], operand[1], operand[2]);
         level_1[3:2] = compress(operand[3], operand[4], operand[5]);
-        level_1[5:4] = {operand[7], operand[6]};
+        level_1[5:4] = compress(operand[6], operand[7], operand[8]);
         level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
         level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
         level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
         level_3[2] = level_2[3];
-        {jump_carry, jump_sum} = compress(level_3[0], level_3[1], level_3[2]);
+        level_4 = compress(level_3[0], level_3[1], level_3[2]);
+        skipped_next = fast_sum(level_4[0], level_4[1]);
     end
-
-    assign skipped_count = skipped_base + 32'(pending_sum) + 32'(pending_carry);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            skipped_base <= 32'd0;
-            pending_sum <= 27'd0;
-            pending_carry <= 27'd0;
+            skipped_count <= 32'd0;
         end else begin
-            skipped_base <= skipped_count;
-            pending_sum <= jump_sum;
-            pending_carry <= jump_carry;
+            skipped_count <= skipped_next;
         end
     end
 
@@ -517,22 +584,35 @@ module sfd_search_ctrl #(
 
     assign fi_replaced = fi_create && fi_enabled && !start_fi && !fi_lost;
 
+    // Each count is stepped ahead of the late report and loss decisions, which then only select.
     for (genvar c = 0; c < 8; c++) begin : loss_count_update
-        logic [7:0] tracking_base;
-        logic [7:0] fi_base;
+        logic       tracking_cleared;
+        logic       fi_cleared;
         logic       fi_loss;
+        logic [7:0] tracking_step;
+        logic [7:0] fi_step;
 
-        assign tracking_base = (loss_issue && loss_choice[2 * c]) ? 8'd0 : lost_tracking_count[c];
-        assign fi_base = (loss_issue && loss_choice[2 * c + 1]) ? 8'd0 : lost_fi_count[c];
+        assign tracking_cleared = loss_issue && loss_choice[2 * c];
+        assign fi_cleared = loss_issue && loss_choice[2 * c + 1];
         assign fi_loss = (fi_lost || fi_replaced) && fi_pending_carrier == 3'(c);
+        assign tracking_step = (lost_tracking_count[c] == 8'hFF) ? 8'hFF : lost_tracking_count[c] + 8'd1;
+        assign fi_step = (lost_fi_count[c] == 8'hFF) ? 8'hFF : lost_fi_count[c] + 8'd1;
 
         always_ff @(posedge clk) begin
             if (reset || !carrier_enable[c]) begin
                 lost_tracking_count[c] <= 8'd0;
                 lost_fi_count[c] <= 8'd0;
             end else begin
-                lost_tracking_count[c] <= (tracking_lost[c] && tracking_base != 8'hFF) ? tracking_base + 8'd1 : tracking_base;
-                lost_fi_count[c] <= (fi_loss && fi_base != 8'hFF) ? fi_base + 8'd1 : fi_base;
+                if (tracking_cleared) begin
+                    lost_tracking_count[c] <= 8'(tracking_lost[c]);
+                end else if (tracking_lost[c]) begin
+                    lost_tracking_count[c] <= tracking_step;
+                end
+                if (fi_cleared) begin
+                    lost_fi_count[c] <= 8'(fi_loss);
+                end else if (fi_loss) begin
+                    lost_fi_count[c] <= fi_step;
+                end
             end
         end
     end
@@ -550,11 +630,26 @@ module sfd_search_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Step both FI offsets and register the loss range of the first
+    logic [23:0] fi_first_next;
+
+    always_comb begin
         if (fi_create) begin
-            fi_offset <= new_fi_offset;
+            fi_first_next = new_fi_first_offset;
         end else if (write_hit[fi_pending_carrier]) begin
-            fi_offset <= fi_offset - 24'd4;
+            fi_first_next = fi_first_offset - 24'd4;
+        end else begin
+            fi_first_next = fi_first_offset;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fi_first_offset <= fi_first_next;
+        fi_first_lost <= fi_first_next[23:2] >= FIELD_LOST_LOW && fi_first_next[23:2] <= FIELD_LOST_HIGH;
+        if (fi_create) begin
+            fi_last_offset <= new_fi_last_offset;
+        end else if (write_hit[fi_pending_carrier]) begin
+            fi_last_offset <= fi_last_offset - 24'd4;
         end
     end
 
@@ -567,7 +662,7 @@ module sfd_search_ctrl #(
 
     always_ff @(posedge fi_clock) begin
         fi_pending_carrier <= result_carrier;
-        fi_pending_position <= new_fi_position;
+        fi_pending_position <= detected_position;
         fi_pending_bin <= result_bin;
         fi_pending_reference_re <= result_reference_re;
         fi_pending_reference_im <= result_reference_im;

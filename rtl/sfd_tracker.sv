@@ -9,9 +9,10 @@ module sfd_tracker (
     input  logic [7:0][23:0] superframe_length,
     input  logic [2:0]       miss_limit,
 
+    input  logic             result_ahead,
+    input  logic [3:0]       result_best_lane,
     input  logic             result_valid,
     input  logic             result_hit,
-    input  logic [3:0]       result_lane,
     input  logic [2:0]       result_carrier,
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
@@ -23,6 +24,7 @@ module sfd_tracker (
     output logic [7:0][2:0]  miss_count,
     output logic [7:0][23:0] expected_position,
     output logic [7:0]       miss_ends_lock,
+    output logic [23:0]      detected_position,
 
     output logic             decision_lock,
     output logic             decision_track_hit,
@@ -40,8 +42,12 @@ module sfd_tracker (
     logic [2:0]  effective_limit;
     logic        applies;
     logic        acquisition;
-    logic [23:0] detected_position;
     logic [23:0] next_expected;
+    logic        detected_clock;
+    logic [7:0]  decision_select;
+    logic [23:0] decided_length;
+    logic [23:0] decided_expected;
+    logic [2:0]  decided_misses;
 
     // A MISS_LIMIT of 0 acts as 1
     assign effective_limit = (miss_limit == 3'd0) ? 3'd1 : miss_limit;
@@ -50,9 +56,23 @@ module sfd_tracker (
         assign miss_ends_lock[c] = 4'(miss_count[c]) + 4'd1 >= 4'(effective_limit);
     end
 
+    // Select the deciding carrier's state
+    always_comb begin
+        decided_length = 24'd0;
+        decided_expected = 24'd0;
+        decided_misses = 3'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (decision_select[c]) begin
+                decided_length = decided_length | superframe_length[c];
+                decided_expected = decided_expected | expected_position[c];
+                decided_misses = decided_misses | miss_count[c];
+            end
+        end
+    end
+
     // Classify the block decision
     assign acquisition = !result_tracking;
-    assign applies = result_valid && carrier_enable[result_carrier] && (result_tracking == locked[result_carrier]);
+    assign applies = result_valid && (|(decision_select & carrier_enable & (result_tracking ? locked : ~locked)));
 
     assign decision_lock = applies && acquisition && result_estimate_valid && result_hit;
     assign decision_track_hit = applies && result_tracking && result_hit;
@@ -63,14 +83,27 @@ module sfd_tracker (
     assign block_report_valid = decision_lock || decision_track_hit || decision_track_miss;
     assign decision_credit_return = result_valid && !block_report_valid;
 
-    // Form the detected position and its next expected position
-    assign detected_position = result_position + 24'(result_lane);
-    assign next_expected = result_position + 24'(result_lane) + superframe_length[result_carrier];
+    // Form the detected position and decode the carrier in the cycle before the decision
+    // The best lane stands from the last power compare on, so only the hit is still unknown.
+    sfd_clock_gate detected_clock_gate (
+        .clk         (clk),
+        .enable      (result_ahead),
+        .test_enable (scan_enable),
+        .gated_clock (detected_clock)
+    );
+
+    always_ff @(posedge detected_clock) begin
+        detected_position <= result_position + 24'(result_best_lane);
+        decision_select <= 8'd1 << result_carrier;
+    end
+
+    // Form the next expected position with the SF_LENGTH of the decision cycle
+    assign next_expected = detected_position + decided_length;
 
     // Report fields: q on a hit, e before the update on a miss
-    assign block_report_position = result_hit ? detected_position : expected_position[result_carrier];
-    assign block_report_lock_lost = decision_track_miss && miss_ends_lock[result_carrier];
-    assign block_report_miss_count = result_hit ? 3'd0 : miss_count[result_carrier] + 3'd1;
+    assign block_report_position = result_hit ? detected_position : decided_expected;
+    assign block_report_lock_lost = decision_track_miss && (|(miss_ends_lock & decision_select));
+    assign block_report_miss_count = result_hit ? 3'd0 : decided_misses + 3'd1;
 
     // Update each carrier
     for (genvar c = 0; c < 8; c++) begin : carrier
@@ -81,7 +114,7 @@ module sfd_tracker (
         logic [23:0] position;
         logic [2:0]  misses;
 
-        assign decided = result_carrier == 3'(c);
+        assign decided = decision_select[c];
         assign hit = (decision_lock || decision_track_hit) && decided;
         assign miss = tracking_lost[c] || (decision_track_miss && decided);
 
