@@ -54,7 +54,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/meghna_sfd_common.sdc", "constraints/meghna_sfd_func.sdc"]
+    "sdc": ["constraints/meghna_sfd_func.sdc"]
   },
   "goal": {"figure": "cycles_per_offset", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -12,11 +12,11 @@ gds = "build/final/meghna_sfd.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/meghna_sfd_common.sdc", "constraints/meghna_sfd_func.sdc"]
+sdc = ["constraints/meghna_sfd_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/meghna_sfd_common.sdc", "constraints/meghna_sfd_shift.sdc"]
+sdc = ["constraints/meghna_sfd_shift.sdc"]
 
 # Memories
 [[macro]]
