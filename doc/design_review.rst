@@ -28,7 +28,8 @@ run today; a row whose check has not run yet says so.
        At 9 and 10 lanes a block reads 71 words and leaves one spare cycle.
      - breaks function at 9 and 10 lanes
      - Reference window of N+3 bits. The stall budget is stated for each lane count.
-     - model tests at N = 8, 9 and 10; RTL builds at 8 and 10 beside the bench build at 9 (not run yet at 8 and 10)
+     - model tests at N = 8, 9 and 10; ``make lanes`` builds the RTL at 8 and 10 lanes with the model's cases for
+       each, and all ten runs pass at both
    * - 3
      - An FI result and a block report reach the report unit in one cycle with the FIFO empty and ``rpt_ready`` high;
        the block report leaves a cycle late, so the latency is not fixed.
@@ -41,7 +42,8 @@ run today; a row whose check has not run yet says so.
      - breaks function
      - Each reset port is synchronised on both edges and used as a synchronous reset of its whole domain, so every
        change seen across the boundary happens on a clock edge and is timed (see row 10).
-     - bench runs ``test=core_reset`` and ``test=axi_reset``; the crossings check (not run yet)
+     - bench runs ``test=core_reset`` and ``test=axi_reset``; ``scripts/check_resets.py`` on the RTL; the crossings
+       check (not run yet)
    * - 5
      - A locked carrier at 34 Msym/s with ``rpt_ready`` low: its tracking block waits until its oldest word is
        overwritten and then can never start, so the schedule stalls for good or skips the job unflagged.
@@ -80,7 +82,8 @@ run today; a row whose check has not run yet says so.
      - breaks function
      - Both edges of each reset port pass two flip-flops without asynchronous clear, and the result is the synchronous
        reset of the whole domain.
-     - bench runs ``test=core_reset`` and ``test=axi_reset``; gate-level simulation and the crossings check (not run yet)
+     - ``scripts/check_resets.py``, which fails on the plan's synchroniser (a planted fault); bench runs
+       ``test=core_reset`` and ``test=axi_reset``; gate-level simulation and the crossings check (not run yet)
    * - 11
      - The macro was timed with ``clk`` and ``axi_clk`` aligned at its ports, but in the chip the two ports lie almost
        2 mm apart. With ``clk`` 0.3 ns late at the fast corner, a configuration register's new value reaches a core
@@ -88,7 +91,8 @@ run today; a row whose check has not run yet says so.
      - breaks function in the chip
      - The specification bounds the skew between the two clock ports at 100 ps, and the constraints add it to the setup
        and hold uncertainty of every path between the two clocks.
-     - sign-off timing of the func mode (the SDC's inter-clock uncertainty)
+     - the func SDC's inter-clock uncertainty, held by ``signoff run --early`` in CI; sign-off timing of the func
+       mode (not run yet)
    * - 12
      - Report credits do not balance: a lost job holds no credit but its report needs an entry, and an acquisition block
        without a hit takes a credit that never returns, so eight such blocks stop the search.
@@ -101,4 +105,5 @@ run today; a row whose check has not run yet says so.
        all traffic on one carrier (9.3 cycles an offset), misses the throughput target.
      - breaks throughput
      - A product build uses 9 or 10 lanes; 8 remains only as a test build of the parameter.
-     - bench runs ``test=workload`` and ``test=single_carrier``
+     - bench runs ``test=workload`` and ``test=single_carrier`` at 9 lanes (8.05 and 8.45 cycles per offset), and
+       the same runs at 8 lanes in ``make lanes`` (9.04 and 9.45)

@@ -49,7 +49,8 @@ Parameters and constants
 
 ``NUM_LANES`` is 8 to 10 in the RTL. At 8 lanes a block tests 8 offsets in its 72-cycle slot, which is exactly the throughput
 target, so any FI job or any write stall breaks the target. A product build therefore uses 9 or 10 lanes, chosen from the
-first synthesis's cell count. A build at 8 lanes exists only to test the parameter.
+first synthesis's cell count. The RTL's default is 9, the least that meets the target, because every lane count
+synthesizes well above the planned size. A build at 8 lanes exists only to test the parameter.
 
 Clocks, resets and modes
 ------------------------
@@ -494,29 +495,34 @@ meets a block report waits, so it never delays one.
 Pipeline and detection latency
 ------------------------------
 
-The table counts cycles from the stamp S, the cycle in which the block's last read is at the SRAM pins.
+The table counts cycles from the stamp S, the cycle in which the block's last read is at the SRAM pins. A stage is
+named by the cycle in which its register holds the value.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - stage
-   * - S+1
+   * - S+2
      - bank read register
-   * - S+2 to S+4
+   * - S+3 to S+5
      - column, pair and centre select registers
-   * - S+5
-     - broadcast register with the reference window
    * - S+6
-     - lane segment sums of the last segment complete
-   * - S+7 to S+16
-     - serializer gives the rotator one lane a cycle
+     - broadcast register with the reference window
+   * - S+7
+     - lane partial sums of the word
+   * - S+8
+     - lane holding registers with the last segment sums
    * - S+9 to S+18
-     - rotated sums (two stages)
-   * - S+10 to S+19
-     - final coherent sums
-   * - S+20 to S+36
-     - squarers read three cells a cycle through the accumulator's second port, two stages, threshold and best cell
+     - serializer, one lane a cycle (lane k in S+9+k)
+   * - S+10 to S+20
+     - rounded products, then rotated sums in five bins
+   * - S+12 to S+21
+     - final coherent sums (lane k in S+12+k)
+   * - S+14 to S+30
+     - accumulator read through the second port, three cells a cycle
+   * - S+15 to S+34
+     - squares, powers, threshold and best cell
    * - S+39
      - decision cycle: tracker and noise update, report generated
    * - S+40
@@ -524,8 +530,10 @@ The table counts cycles from the stamp S, the cycle in which the block's last re
    * - S+41
      - report presented at ``rpt_data``
 
-The stages after S+6 follow the last lane, N = 10. The remaining cycles are registers for the long wires between the
-bank rows and the centre. The latency is the same for every block and every N.
+The accumulator read starts in S+14 and the decision comes in S+39 at every N; at 8 and 9 lanes the decision waits for
+the fixed cycle. The next block's first segment replaces lane k's coherent sums from S+25+k at the earliest, after the
+read has taken them. The cycles between S+34 and S+39 are kept for registers on the long wires between the centre
+and the bank rows.
 
 Floorplan and clocking
 ----------------------

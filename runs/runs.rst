@@ -1,0 +1,47 @@
+Meghna-SFD runs
+===============
+
+One row for each run that decided something. Timing is the functional mode at the slow corner (1.08 V, 125 C) with 5%
+OCV and 0.2 ns setup uncertainty, from placement parasitics and ideal clocks; hold is the fast corner at the same
+stage. No run has reached global routing yet, so overflow is the placer's congestion estimate (share of overflowed
+tiles) and no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - `First synthesis and the lane count <synthesis-lane-count.rst>`_
+     - ``a577898``
+     - synthesis at 8, 9 and 10 lanes
+     -
+     -
+     -
+     -
+     -
+     - 68,667 cells, 1.02 mm2 at 9 lanes
+   * - `Placement <placement.rst>`_, first
+     - ``a577898``
+     - placement and cloning
+     - -2.77
+     - -412
+     - -0.74
+     - not recorded
+     - not routed
+     - core 4,196 by 839 um
+   * - `Placement <placement.rst>`_, after the RTL fixes
+     - ``27b5d56``
+     - placement and cloning (``make ci``)
+     - -2.16
+     - -122
+     - -0.74
+     - 16.1% of tiles
+     - not routed
+     - core 4,253 by 851 um, 60% after placement
