@@ -44,6 +44,16 @@ PULSE_SPACING = 100
 PULSE_BUSY = 130
 PULSE_QUIET = 40
 
+# Carriers of the registers case with long carries in q + SF_LENGTH: SOSF index, first SOSF, SF_LENGTH
+LONG_CARRY_CARRIERS = {6: (77, 100, 0xFD_9322), 7: (150, 900, 0x7F_FFFF)}
+# MISS_LIMIT 7, so that carriers 6 and 7 step e by SF_LENGTH six times before they lose the lock
+LONG_CARRY_DETECT = (7 << 8) | 0xFF
+LONG_CARRY_READS = ((9_000, 0), (9_400, 6), (9_500, 7), (14_000, 7))
+# Write SF_LENGTH(0) = 0x0FF984 before the decision on position 1660 (a sum of 0x100000), and 800 after it
+LONG_CARRY_WRITE = (7_700, 0x0F_F984, 9_200)
+# Disable carrier 7, write its SF_LENGTH, enable it again, with a further SOSF
+LONG_CARRY_RESTART = (9_700, 0xF6_D6D7, 150)
+
 # Report queue of the design: seven slots besides the output register, filled lowest free slot first
 REPORT_SLOTS = 7
 REPORT_CLASS = {REPORT_DETECT: 0, REPORT_TRACK: 0, REPORT_FI: 1, REPORT_LOSS: 2}
@@ -477,14 +487,42 @@ def build_registers(lanes, seed, length=30_000):
     for c in range(8):
         cycle = builder.read(cycle, carrier_register(c, CARRIER_SOSF_INDEX))
         cycle = builder.read(cycle, carrier_register(c, CARRIER_SF_LENGTH))
-    cycle = builder.configure(cycle, {0: (99, 800)}, 0x01, DETECT_DEFAULT)
+    # Configure carrier 0, and carriers 6 and 7 with SF_LENGTH values whose sums with the detected positions
+    # carry through the upper bits
+    setup = {0: (99, 800)}
+    setup.update({c: (index, sf_length) for c, (index, _, sf_length) in LONG_CARRY_CARRIERS.items()})
+    cycle = builder.configure(cycle, setup, 0xC1, LONG_CARRY_DETECT)
     signal = make_signal(rng, 99, 3)
     add_superframes(builder, 0, signal, superframe_list(60, 800, 8, rng))
     play_signal(builder, 0, signal, regular_cycles(cycle + 40, 4, length // 4), rng)
+    for c, (index, first, sf_length) in LONG_CARRY_CARRIERS.items():
+        signal = make_signal(rng, index, 2)
+        symbol_cycles = regular_cycles(cycle + 40 + c - 5, 4, length // 4)
+        add_superframes(builder, c, signal, superframe_list(first, sf_length, 1, rng))
+        if c == 7:
+            # Carrier 7 numbers its symbols from 0 again when it is enabled again
+            restart = LONG_CARRY_RESTART[0] + 200 + 4
+            offered = int(np.count_nonzero(symbol_cycles < restart))
+            builder.restart(restart, (7,))
+            add_superframes(builder, c, signal, superframe_list(offered + LONG_CARRY_RESTART[2], 1, 1, rng))
+        play_signal(builder, c, signal, symbol_cycles, rng)
+
+    # Read the expected positions after the detections, and give locked carrier 0 a long-carry SF_LENGTH
+    # before one tracking decision, then its own again
+    for read_cycle, c in LONG_CARRY_READS:
+        builder.read(read_cycle, carrier_register(c, CARRIER_TRACK), "long carry")
+    builder.write(LONG_CARRY_WRITE[0], carrier_register(0, CARRIER_SF_LENGTH), LONG_CARRY_WRITE[1], 0xF, "long carry")
+    builder.write(LONG_CARRY_WRITE[2], carrier_register(0, CARRIER_SF_LENGTH), 800, 0xF, "long carry")
+
+    # Restart carrier 7 with an SF_LENGTH that puts e behind the stream, so that its tracking blocks lose their data
+    disable, sf_length, first = LONG_CARRY_RESTART
+    builder.write(disable, ADDRESS_ENABLE, 0x41, 0xF, "long carry")
+    builder.write(disable + 100, carrier_register(7, CARRIER_SF_LENGTH), sf_length, 0xF, "long carry")
+    builder.write(disable + 200, ADDRESS_ENABLE, 0xC1, 0xF, "long carry")
 
     # Read every register while the core is in reset
     builder.reset_core(16_000, 16_400)
-    builder.restart(16_402, (0,))
+    builder.restart(16_402, (0, 6, 7))
     cycle = 16_000
     for address in all_registers:
         cycle = builder.read(cycle, address, "core reset")
@@ -663,6 +701,53 @@ def check_case(name, builder, result):
             problems.append("no block discarded in the first core cycle that sees the AXI reset")
     if name == "config":
         problems += check_index_writes(builder, result)
+    if name == "registers":
+        problems += check_long_carries(result)
+    return problems
+
+
+def carries_high(first, second):
+    """Whether first + second, in 24 bits, carries into bit 16 or above"""
+    total = (first + second) & 0xFFFFFF
+    return ((first ^ second ^ total) >> 16) != 0
+
+
+def check_long_carries(result):
+    """TRACK reads show e = q + SF_LENGTH, and lost blocks step e by SF_LENGTH, with carries into bit 16 or above"""
+    problems = []
+    lengths = {}
+    for access in result.accesses:
+        if access.write and access.address % 16 == CARRIER_SF_LENGTH and access.address >= ADDRESS_CARRIER_BASE:
+            lengths.setdefault((access.address - ADDRESS_CARRIER_BASE) // 16, set()).add(access.data & 0xFFFFFF)
+    positions = []
+    for report in result.reports:
+        kind = report_type(report.data)
+        if kind == REPORT_DETECT:
+            positions.append((report.generated, report.carrier, (report.data >> 31) & 0xFFFFFF))
+        elif kind == REPORT_TRACK and (report.data >> 54) & 1:
+            positions.append((report.generated, report.carrier, (report.data >> 29) & 0xFFFFFF))
+
+    # Reads of a locked carrier's expected position after a hit
+    carried = set()
+    for access in result.accesses:
+        if access.write or access.note != "long carry" or access.address % 16 != CARRIER_TRACK:
+            continue
+        c = (access.address - ADDRESS_CARRIER_BASE) // 16
+        data = access.expected_data
+        if data & 1 and (data >> 1) & 7 == 0:
+            expected = data >> 8
+            if any(carrier == c and cycle < access.start and (expected - q) & 0xFFFFFF in lengths.get(c, ())
+                   and carries_high(q, (expected - q) & 0xFFFFFF) for cycle, carrier, q in positions):
+                carried.add(c)
+    if len(carried) < 2:
+        problems.append(f"only carriers {sorted(carried)} read e = q + SF_LENGTH with a carry into bit 16 or above")
+
+    # Misses of carriers 6 and 7 that step e by SF_LENGTH
+    for c in (6, 7):
+        chain = [loss[3] for loss in result.losses if loss[1] == c and loss[2] == "track"]
+        steps = [(first, (second - first) & 0xFFFFFF) for first, second in zip(chain, chain[1:])]
+        if not any(step in lengths.get(c, ()) and carries_high(first, step) for first, step in steps):
+            problems.append(f"no miss of carrier {c} steps e by SF_LENGTH with a carry into bit 16 or above")
     return problems
 
 

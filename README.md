@@ -38,10 +38,11 @@ otherwise.
 
 - Placed timing misses 7.35 ns at the slow corner by 2.16 ns, against the -0.37 ns that the first milestone allows.
   Every path over 0.5 ns lies in the search controller (`runs/placement.rst`).
-- The mutation run of commit `27b5d56` left four survivors: three in a prefix adder of the search controller that
-  adds the superframe length (the `registers` case now drives carries into bits 16 to 23 for them), and the saturation
-  value of the 8-bit lost-tracking count, which only 255 lost jobs of one carrier can reach and which no short run
-  does.
+- The mutation run leaves four survivors. Three lie in the carry network of the search controller's 32-bit prefix
+  adder, which forms 24-bit sums with the superframe length; the `registers` case now drives carries through bits 16
+  to 23 of those sums and the three still survive, and whether they change any output at all was not decided (the
+  tool's proof did not finish). The fourth is the saturation value of the 8-bit lost-tracking count, which only 255
+  lost jobs of one carrier reach, and no short run does.
 - The design is about twice the 33,000 cells of the requirements at any lane count, and 9% over the limits'
   planned-size ceiling of 66,000 cells (`runs/synthesis-lane-count.rst` gives the count by unit).
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre (specification,
