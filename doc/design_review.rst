@@ -1,10 +1,10 @@
 Meghna-SFD design review
 ========================
 
-The plan of Meghna-SFD was reviewed before design work by reviewers who had only the requirements and the plan, and a
-second review of the plan followed. Each row below is a fault that a reviewer showed with a concrete case, with its
-severity, the fix that the specification now carries, and the test or run that covers it. The last column names what is
-run today; a row whose check has not run yet says so.
+The plan of Meghna-SFD was reviewed against the requirements before design work, and a second review of the plan
+followed. Each row below is a fault shown with a concrete case, with its severity, the fix that the specification now
+carries, and the test or run that covers it. The last column names what is run today; a row whose check has not run
+yet says so.
 
 .. list-table::
    :header-rows: 1
