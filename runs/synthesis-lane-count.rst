@@ -90,3 +90,5 @@ and the power detector's six 19-bit squarers. These are the candidates for a sma
 The timing fixes of commit ``27b5d56`` (registered configuration copy, report register, decision bases computed a
 cycle ahead) raised the count at 9 lanes to 71,980 cells without buffers and 10,606 flops, 9% above the ceiling; the
 search controller alone grew from 11,035 to 13,713 cells.
+The same RTL synthesizes to 69,701 cells at 8 lanes and 73,308 at 10 (without buffers), so a lane now adds about 1,150
+cells and no lane count brings the design near the planned size.
