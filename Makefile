@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 NUM_LANES ?=
-BUILD_DIR := build$(if $(NUM_LANES),/lanes$(NUM_LANES))
+BUILD_DIR ?= build$(if $(NUM_LANES),/lanes$(NUM_LANES))
 export BUILD_DIR
 
 # The platform bars these cells; its list also bars sg13g2_slgcp_1, which every clock gate instantiates
@@ -20,7 +20,7 @@ OPEN := flow/settings.tcl flow/open.tcl
 # $(1) stage, $(2) inputs, $(3) database it saves, $(4) command
 define stage
 	@mkdir -p $(BUILD_DIR)/$(1)
-	@{ echo "NUM_LANES=$(NUM_LANES)"; sha256sum $(2); } > $(BUILD_DIR)/$(1)/inputs.new
+	@{ echo "NUM_LANES=$(NUM_LANES) DONT_USE_CELLS=$(DONT_USE_CELLS)"; sha256sum $(2); } > $(BUILD_DIR)/$(1)/inputs.new
 	@if cmp -s $(BUILD_DIR)/$(1)/inputs.new $(BUILD_DIR)/$(1)/inputs.sha256 && test -f $(3); then \
 	    echo "$(1): inputs unchanged, $(3) kept"; \
 	    rm $(BUILD_DIR)/$(1)/inputs.new; \

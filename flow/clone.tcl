@@ -259,7 +259,8 @@ report_design_area
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -scenes slow -format summary -group_path_count 50 > $build_dir/clone/endpoints.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} -digits 3 \
-    > $build_dir/clone/paths.rpt
+report_checks -path_delay max -scenes slow -sort_by_slack -format summary -group_path_count 100 \
+    > $build_dir/clone/endpoints.rpt
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -fields {fanout capacitance slew net} \
+    -digits 3 > $build_dir/clone/paths.rpt
 save_stage clone

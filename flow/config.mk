@@ -22,12 +22,14 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
 
 # Synthesis
-# The kit's default ABC script gives slow logic; the area script maps for delay here. The buffers that
-# ABC leaves are removed at the floorplan, where repair_design buffers again from placement.
+# The kit's default ABC script gives slow logic; the area script maps for delay here. ABC leaves about one
+# buffer for each logic cell: flow/floorplan.tcl removes them, as REMOVE_ABC_BUFFERS does in the stock flow,
+# and placement buffers again.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# The platform bars sg13g2_slgcp_1 from mapping. The RTL instantiates it in every clock gate, so the make
-# command line passes DONT_USE_CELLS without it, and the instances are kept as they stand.
+# Clock gates
+# The platform's DONT_USE_CELLS bars sg13g2_slgcp_1, which every clock gate instantiates. The Makefile passes
+# the list without it on the command line, which overrides the platform's, so the gates stand in every stage.

@@ -19,8 +19,9 @@ proc open_design {database} {
     # Functional constraints and wire parasitics
     read_sdc constraints/meghna_sfd_func.sdc
 
-    # The flow leaves scan_en free, so that its tree is buffered and shift paths are timed; sign-off holds
-    # it by case analysis in functional mode. scan_mode stays 0, because it is static in every mode.
+    # The flow leaves scan_en free and timed at the core clock, so that its tree is built for speed and its
+    # hold paths are repaired; sign-off holds it by case analysis in functional mode and times it at 40 ns in
+    # shift mode. scan_mode stays 0, because it is static in every mode.
     unset_case_analysis [get_ports scan_en]
     source $platform_dir/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)

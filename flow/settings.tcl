@@ -60,7 +60,7 @@ set sram_strap_offset 4.0
 set placement_density 0.62
 set placement_layer_adjustment 0.3
 
-# Global routing
+# Global routing, for the routing stage
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Register cloning
