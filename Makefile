@@ -74,9 +74,99 @@ stage-place: stage-pdn
 	    $(OPENROAD) flow/place.tcl)
 
 stage-clone: stage-place
-	$(call stage,clone,$(BUILD_DIR)/place/place.odb flow/clone.tcl flow/image.tcl $(OPEN) $(SDC),$(BUILD_DIR)/clone/clone.odb, \
+	$(call stage,clone,$(BUILD_DIR)/place/place.odb flow/clone.tcl flow/fanout.tcl flow/image.tcl $(OPEN) $(SDC),$(BUILD_DIR)/clone/clone.odb, \
 	    $(OPENROAD) flow/clone.tcl && \
-	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) flow/image.tcl)
+	    IMAGE_DATABASE=$(BUILD_DIR)/clone/clone.odb IMAGE_FILE=$(BUILD_DIR)/clone/placement.png \
+	        QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) flow/image.tcl)
+
+# Scan chains, clock trees, routing and the final views
+.PHONY: stage-stitch stage-cts stage-grt stage-route stage-final gds layout
+
+stage-stitch: stage-clone
+	$(call stage,stitch,$(BUILD_DIR)/clone/clone.odb flow/stitch.tcl flow/fanout.tcl $(OPEN) $(SDC),$(BUILD_DIR)/stitch/stitch.odb, \
+	    $(OPENROAD) flow/stitch.tcl)
+
+stage-cts: stage-stitch
+	$(call stage,cts,$(BUILD_DIR)/stitch/stitch.odb flow/cts.tcl flow/fanout.tcl $(OPEN) $(SDC),$(BUILD_DIR)/cts/cts.odb, \
+	    $(OPENROAD) flow/cts.tcl)
+
+stage-grt: stage-cts
+	$(call stage,grt,$(BUILD_DIR)/cts/cts.odb flow/grt.tcl $(OPEN) $(SDC),$(BUILD_DIR)/grt/grt.odb, \
+	    $(OPENROAD) flow/grt.tcl)
+
+stage-route: stage-grt
+	$(call stage,route,$(BUILD_DIR)/grt/grt.odb flow/route.tcl $(OPEN),$(BUILD_DIR)/route/route.odb, \
+	    $(OPENROAD) flow/route.tcl)
+
+# The GDS merges the routed DEF with the kit's cell and SRAM layouts. The technology file's LEF paths count
+# from the DEF's folder, so it is written there.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FINAL = $(BUILD_DIR)/final
+stage-final: stage-route
+	$(call stage,final,$(BUILD_DIR)/route/route.odb flow/final.tcl $(OPEN) $(SDC),$(FINAL)/meghna_sfd.gds, \
+	    $(OPENROAD) flow/final.tcl && \
+	    $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	        --output $(FINAL)/klayout.lyt --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	        --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	            $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef && \
+	    GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=meghna_sfd -rd in_def=$(FINAL)/meghna_sfd.def \
+	        -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds" \
+	        -rd seal_file="" -rd out_file=$(FINAL)/meghna_sfd.gds -rd tech_file=$(FINAL)/klayout.lyt \
+	        -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
+layout: stage-final
+
+# Scan shift through every chain, on the final netlist unless SCAN_NETLIST names another
+# (the stitch stage writes $(BUILD_DIR)/stitch/meghna_sfd.v for an early run)
+.PHONY: scan-shift scan-shift-fault
+SCAN_NETLIST ?= $(BUILD_DIR)/final/meghna_sfd.v
+scan-shift: stage-final
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(BUILD_DIR)/scan_shift/good --threads $(THREADS)
+
+# The simulation must fail on a netlist with one scan enable tied low
+scan-shift-fault: stage-final
+	@mkdir -p $(BUILD_DIR)/scan_shift
+	$(PYTHON) tests/faults/scan_enable_tied.py $(SCAN_NETLIST) $(BUILD_DIR)/scan_shift/scan_enable_tied.v
+	@if $(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/scan_shift/scan_enable_tied.v --work $(BUILD_DIR)/scan_shift/fault \
+	        --threads $(THREADS) > $(BUILD_DIR)/scan_shift/fault.log 2>&1; then \
+	    cat $(BUILD_DIR)/scan_shift/fault.log; echo "scan-shift-fault: FAILED, the tied scan enable passed"; exit 1; \
+	fi
+	@grep "scan_shift: chain 3 (" $(BUILD_DIR)/scan_shift/fault.log
+	@grep "scan_shift: FAIL" $(BUILD_DIR)/scan_shift/fault.log
+	@grep -q "FAIL.*wrong bits on chain 3$$" $(BUILD_DIR)/scan_shift/fault.log || \
+	    { echo "scan-shift-fault: FAILED, the simulation did not reject chain 3 alone"; exit 1; }
+	@echo "scan-shift-fault: PASS, the simulation rejects the tied scan enable"
+
+# Register fanout, utilization and clock trees of the final database
+.PHONY: fanout-report clock-report fanout-report-fault clock-report-fault
+fanout-report: stage-final
+	REPORT_DATABASE=$(FINAL)/meghna_sfd.odb $(OPENROAD) scripts/fanout_report.tcl | tee $(FINAL)/fanout.rpt
+
+clock-report: stage-final
+	REPORT_DATABASE=$(FINAL)/meghna_sfd.odb $(OPENROAD) scripts/clock_report.tcl | tee $(FINAL)/clock.rpt
+
+# The fanout report must fail on a database with one clone merged back
+fanout-report-fault: stage-clone
+	@mkdir -p $(BUILD_DIR)/check
+	CHECK_DATABASE=$(BUILD_DIR)/clone/clone.odb FAULT_DATABASE=$(BUILD_DIR)/check/merged.odb $(OPENROAD) tests/faults/merge_clone.tcl
+	@if REPORT_DATABASE=$(BUILD_DIR)/check/merged.odb $(OPENROAD) scripts/fanout_report.tcl > $(BUILD_DIR)/check/merged.log 2>&1; then \
+	    cat $(BUILD_DIR)/check/merged.log; echo "fanout-report-fault: FAILED, the merged clone passed"; exit 1; fi
+	@grep "fanout: FAIL" $(BUILD_DIR)/check/merged.log
+	@echo "fanout-report-fault: PASS, the report rejects the merged clone"
+
+# The clock report must fail on the placed database and on a tree with one SRAM clock delayed
+clock-report-fault: stage-cts
+	@mkdir -p $(BUILD_DIR)/check
+	@if REPORT_DATABASE=$(BUILD_DIR)/clone/clone.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/check/no_tree.log 2>&1; then \
+	    cat $(BUILD_DIR)/check/no_tree.log; echo "clock-report-fault: FAILED, the placed database passed"; exit 1; fi
+	@grep "clocks: FAIL, no tree" $(BUILD_DIR)/check/no_tree.log
+	CHECK_DATABASE=$(BUILD_DIR)/cts/cts.odb FAULT_DATABASE=$(BUILD_DIR)/check/sram_delayed.odb $(OPENROAD) tests/faults/delay_sram_clock.tcl
+	@if REPORT_DATABASE=$(BUILD_DIR)/check/sram_delayed.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/check/sram_delayed.log 2>&1; then \
+	    cat $(BUILD_DIR)/check/sram_delayed.log; echo "clock-report-fault: FAILED, the delayed SRAM clock passed"; exit 1; fi
+	@grep "MISS SRAM clock of bank 2" $(BUILD_DIR)/check/sram_delayed.log
+	@echo "clock-report-fault: PASS, the report rejects the missing tree and the delayed SRAM clock"
 
 # Floorplan and scan targets on the placed database
 check-floorplan: stage-clone
@@ -138,6 +228,32 @@ lanes:
 # Constraints and taps on the placed database
 early: stage-clone
 	signoff run signoff/meghna_sfd.toml --early $(BUILD_DIR)/clone/clone.odb -j $(THREADS) --out build/signoff-early
+
+# Full sign-off: every stage to the GDS, the project's own checks on the result, then the sign-off command.
+# Each own check runs even when one before it fails, and the verdict lists them.
+OWN_CHECKS := scan-shift scan-shift-fault four-state four-state-fault netlist-latency netlist-latency-fault \
+    fanout-report fanout-report-fault clock-report clock-report-fault
+.PHONY: signoff own-checks
+own-checks: layout
+	@mkdir -p $(BUILD_DIR)/own && rm -f $(BUILD_DIR)/own/verdict.new
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/own/$$check.log 2>&1; then \
+	        echo "$$check: PASS" | tee -a $(BUILD_DIR)/own/verdict.new; \
+	    else \
+	        echo "$$check: FAIL, see $(BUILD_DIR)/own/$$check.log" | tee -a $(BUILD_DIR)/own/verdict.new; \
+	    fi; \
+	done
+	@mv $(BUILD_DIR)/own/verdict.new $(BUILD_DIR)/own/verdict.txt
+
+signoff: own-checks
+	signoff run signoff/meghna_sfd.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(BUILD_DIR)/signoff-full \
+	    > $(BUILD_DIR)/signoff-full.log 2>&1 || true
+	@echo "Own checks:"
+	@cat $(BUILD_DIR)/own/verdict.txt
+	@echo "Sign-off:"
+	@tail -1 $(BUILD_DIR)/signoff-full.log
+	@! grep -q ": FAIL" $(BUILD_DIR)/own/verdict.txt
+	@tail -1 $(BUILD_DIR)/signoff-full.log | grep -q "SIGNOFF \(PASS\|OPEN\)"
 
 # Continuous integration
 ci: test-model check-cases check-resets function early check-floorplan check-floorplan-fault

@@ -9,55 +9,10 @@ puts "Before cloning"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 
-# Buffer and inverter masters, from the Liberty
-set buffer_masters {}
-set inverter_masters {}
-foreach cell [get_lib_cells *] {
-    if {[$cell is_buffer]} {
-        lappend buffer_masters [get_name $cell]
-    } elseif {[$cell is_inverter]} {
-        lappend inverter_masters [get_name $cell]
-    }
-}
+source flow/fanout.tcl
 
-# Loads of a net counted through buffers and inverters, as a list of {terminal inverted}. The buffers and
-# inverters passed are collected in tree_cells, and those with a port below them in port_cells.
-proc tree_loads {net inverted} {
-    global buffer_masters inverter_masters tree_cells port_cells
-    set loads {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend loads [list $bterm $inverted]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {$master ni $buffer_masters && $master ni $inverter_masters} {
-            lappend loads [list $iterm $inverted]
-            continue
-        }
-        lappend tree_cells $inst
-        set next "NULL"
-        foreach term [$inst getITerms] {
-            if {[$term isOutputSignal]} {
-                set next [$term getNet]
-            }
-        }
-        if {$next eq "NULL"} {
-            continue
-        }
-        set below [tree_loads $next [expr {$inverted ^ ($master in $inverter_masters)}]]
-        if {[llength [lsearch -all -inline -index 0 -glob $below *dbBTerm*]] > 0} {
-            lappend port_cells $inst
-        }
-        lappend loads {*}$below
-    }
-    return $loads
-}
+# The scan chain adds one load to every register, so functional loads are held one below the limit.
+set functional_fanout_limit [expr {$register_fanout_limit - 1}]
 
 proc load_location {load} {
     set box [[lindex $load 0] getBBox]
@@ -102,14 +57,14 @@ proc connect_load {load net} {
 # Clone one register so that it and its copies each drive one group of loads. Ports stay where they are
 # and count in the register's own group.
 proc clone_register {register loads} {
-    global block register_fanout_limit inverter_master
+    global block functional_fanout_limit inverter_master
     set name [$register getName]
     set output_net [[$register findITerm Q] getNet]
     set ports [lsearch -all -inline -index 0 -glob $loads *dbBTerm*]
     set pins [lsearch -all -inline -index 0 -not -glob $loads *dbBTerm*]
 
     # The register keeps the group nearest to it, less one place for each port
-    set groups [split_loads $pins $register_fanout_limit]
+    set groups [split_loads $pins $functional_fanout_limit]
     set box [$register getBBox]
     set register_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set register_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -118,7 +73,7 @@ proc clone_register {register loads} {
     for {set i 0} {$i < [llength $groups]} {incr i} {
         lassign [centre_of [lindex $groups $i]] x y
         set distance [expr {hypot($x - $register_x, $y - $register_y)}]
-        if {$distance < $nearest && [llength [lindex $groups $i]] + [llength $ports] <= $register_fanout_limit} {
+        if {$distance < $nearest && [llength [lindex $groups $i]] + [llength $ports] <= $functional_fanout_limit} {
             set nearest $distance
             set kept $i
         }
@@ -141,7 +96,7 @@ proc clone_register {register loads} {
             lassign [centre_of $group] x y
             $copy setLocation [expr {($x + $register_x) / 2}] [expr {($y + $register_y) / 2}]
             $copy setPlacementStatus PLACED
-            set net [odb::dbNet_create $block "${name}_clone$i"]
+            set net [odb::dbNet_create $block "${name}_clone${i}_output"]
             [$copy findITerm Q] connect $net
         }
 
@@ -203,7 +158,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set tree_cells {}
         set port_cells {}
         set loads [tree_loads [[$register findITerm Q] getNet] 0]
-        if {[llength $loads] <= $register_fanout_limit} {
+        if {[llength $loads] <= $functional_fanout_limit} {
             continue
         }
         set clock_loads [lsearch -all -inline -glob [lmap load $loads {[[lindex $load 0] getMTerm] getName}] *CLK]
@@ -247,8 +202,8 @@ foreach inst [scan_flops] {
     set worst [expr {max($worst, [llength [tree_loads [[$inst findITerm Q] getNet] 0]])}]
 }
 puts "Largest register load through buffers and inverters: $worst"
-if {$worst > $register_fanout_limit} {
-    error "A register drives $worst loads, over the limit of $register_fanout_limit"
+if {$worst > $functional_fanout_limit} {
+    error "A register drives $worst functional loads, over the limit of $functional_fanout_limit"
 }
 
 # Placed timing at the slow corner, in functional mode

@@ -22,9 +22,27 @@ proc open_design {database} {
     # The flow leaves scan_en free and timed at the core clock, so that its tree is built for speed and its
     # hold paths are repaired; sign-off holds it by case analysis in functional mode and times it at 40 ns in
     # shift mode. scan_mode stays 0, because it is static in every mode.
-    unset_case_analysis [get_ports scan_en]
     source $platform_dir/setRC.tcl
+    free_scan_enable
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# scan_en switches only in shift mode, where sign-off gives its paths 24 ns of the 40 ns period. A negative
+# input delay gives it the same time at the core clock's period here.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set shift_time [expr {40.0 - 16.0}]
+    set_input_delay {*}$::core_arrival -max [expr {7.35 - $shift_time}] [get_ports scan_en]
+}
+
+# Once the tree is built, the SDC is read again so that its port budgets count from the tree's mean arrival
+proc constrain_tree {} {
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc constraints/meghna_sfd_func.sdc
+    free_scan_enable
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 }
 
 proc save_stage {stage} {

@@ -41,7 +41,8 @@ set pin_layer_vertical Metal2
 set pin_keepout 20.0
 
 # Routing layers
-set signal_layers Metal1-Metal5
+# Metal1 stays in the cells, as in the kit's flow
+set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set chip_layer TopMetal2
 
@@ -60,8 +61,48 @@ set sram_strap_offset 4.0
 set placement_density 0.62
 set placement_layer_adjustment 0.3
 
-# Global routing, for the routing stage
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-
 # Register cloning
 set register_fanout_limit 24
+
+# Clock trees
+# The library's fanout limit of 8 binds the tree's leaves too.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Each SRAM clock leads its bank registers, since the SRAM's input hold times exceed a register's
+# clock-to-output (architecture, Power grid and clock tree).
+set sram_clock_advance 0.7
+# The clock gate and the buffer at the SRAM's clock pin
+set sram_gate_delay 0.35
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_search_radius 400
+set clock_wire_delay_per_um 0.0002
+set clock_fanout_limit 8
+set clock_leaf_span 300
+set clock_split_buffer sg13g2_buf_8
+# Buffers, not delay cells, so that the AXI tree's added delay follows the core tree's over the corners
+set axi_delay_cell sg13g2_buf_2
+set axi_delay_step 0.08
+set axi_delay_cells_max 40
+
+# Timing repair
+set repair_setup_passes 10
+set hold_margin 0.05
+set hold_buffer_percent 20
+
+# Global routing
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 100
+
+# Antennas
+set antenna_iterations 5
+set antenna_ratio_margin 20
+set antenna_rounds 3
+
+# Fill, without decap cells
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# Detailed routing
+set route_iterations 64

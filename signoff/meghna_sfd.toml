@@ -4,10 +4,14 @@ design = "design.json"
 # Clocks of one source
 related_clocks = [["clk", "axi_clk"]]
 
+# Build folder; a trial build elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/meghna_sfd.v"
-odb = "build/final/meghna_sfd.odb"
-gds = "build/final/meghna_sfd.gds"
+synth = "$build/synth/meghna_sfd.v"
+odb = "$build/final/meghna_sfd.odb"
+gds = "$build/final/meghna_sfd.gds"
 
 # Modes
 [[mode]]
