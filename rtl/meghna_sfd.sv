@@ -342,7 +342,9 @@ module meghna_sfd #(
 
     // Block datapath
 
+    logic                        result_early;
     logic                        result_ahead;
+    logic                        result_ahead_hit;
     logic [3:0]                  result_best_lane;
     logic                        result_valid;
     logic                        result_hit;
@@ -484,7 +486,9 @@ module meghna_sfd #(
         .read_select           (read_select),
         .read_re               (read_re),
         .read_im               (read_im),
+        .result_early          (result_early),
         .result_ahead          (result_ahead),
+        .result_ahead_hit      (result_ahead_hit),
         .result_best_lane      (result_best_lane),
         .result_valid          (result_valid),
         .result_hit            (result_hit),
@@ -582,7 +586,9 @@ module meghna_sfd #(
         .locked                 (locked),
         .miss_ends_lock         (miss_ends_lock),
         .tracking_lost          (tracking_lost),
+        .result_early           (result_early),
         .result_ahead           (result_ahead),
+        .result_ahead_hit       (result_ahead_hit),
         .result_best_lane       (result_best_lane),
         .result_valid           (result_valid),
         .result_hit             (result_hit),
@@ -639,6 +645,7 @@ module meghna_sfd #(
         .threshold                (threshold),
         .start_block              (start_block),
         .start_select             (start_select),
+        .result_early             (result_early),
         .result_ahead             (result_ahead),
         .result_carrier           (result_carrier),
         .result_noise_sample      (result_noise_sample),

@@ -11,6 +11,7 @@ module sfd_noise_est (
     input  logic             start_block,
     input  logic [7:0]       start_select,
 
+    input  logic             result_early,
     input  logic             result_ahead,
     input  logic [2:0]       result_carrier,
     input  logic [31:0]      result_noise_sample,
@@ -23,13 +24,13 @@ module sfd_noise_est (
     output logic             job_estimate_valid
 );
 
-    // Decode the deciding carrier in the cycle before the decision
+    // Decode the deciding carrier two cycles before the decision
     logic       select_clock;
     logic [7:0] decision_select;
 
     sfd_clock_gate select_clock_gate (
         .clk         (clk),
-        .enable      (result_ahead),
+        .enable      (result_early),
         .test_enable (scan_enable),
         .gated_clock (select_clock)
     );
@@ -38,23 +39,39 @@ module sfd_noise_est (
         decision_select <= 8'd1 << result_carrier;
     end
 
-    // Move the estimate a sixteenth of the way to the sample
+    // Move the estimate a sixteenth of the way to the sample, in the cycle before the decision
     // noise + ((sample - noise) >>> 4) equals (15 noise + sample) >> 4, which needs one adder instead of two.
-    logic [31:0] decided_noise;
+    // The estimate that stands in the decision cycle is the one of the cycle before, or 0 when the carrier
+    // is cleared in that cycle, because no other decision can fall between them.
+    logic        update_clock;
+    logic [31:0] standing_noise;
     logic [35:0] weighted_sum;
     logic [31:0] updated_noise;
 
     always_comb begin
-        decided_noise = 32'd0;
+        standing_noise = 32'd0;
         for (int c = 0; c < 8; c++) begin
-            if (decision_select[c]) begin
-                decided_noise = decided_noise | noise[c];
+            if (decision_select[c] && carrier_enable[c]) begin
+                standing_noise = standing_noise | noise[c];
             end
+        end
+        if (reset) begin
+            standing_noise = 32'd0;
         end
     end
 
-    assign weighted_sum = {decided_noise, 4'd0} - 36'(decided_noise) + 36'(result_noise_sample);
-    assign updated_noise = weighted_sum[35:4];
+    assign weighted_sum = {standing_noise, 4'd0} - 36'(standing_noise) + 36'(result_noise_sample);
+
+    sfd_clock_gate update_clock_gate (
+        .clk         (clk),
+        .enable      (result_ahead),
+        .test_enable (scan_enable),
+        .gated_clock (update_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+        updated_noise <= weighted_sum[35:4];
+    end
 
     for (genvar c = 0; c < 8; c++) begin : carrier
         logic        decided;

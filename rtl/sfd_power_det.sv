@@ -18,7 +18,9 @@ module sfd_power_det #(
     output logic [READ_CYCLES-1:0] read_select,
     input  logic [2:0][18:0]       read_re,
     input  logic [2:0][18:0]       read_im,
+    output logic                   result_early,
     output logic                   result_ahead,
+    output logic                   result_ahead_hit,
     output logic [3:0]             result_best_lane,
     output logic                   result_valid,
     output logic                   result_hit,
@@ -101,12 +103,14 @@ module sfd_power_det #(
     logic [31:0]        noise_power;
 
     logic [31:0]        best_power;
-    logic [5:0]         best_cell;
     logic [3:0]         best_lane;
     logic [2:0]         best_bin;
+    logic [2:0][3:0]    candidate_lane;
+    logic [2:0][2:0]    candidate_bin;
     logic [18:0]        best_re;
     logic [18:0]        best_im;
     logic [34:0]        noise_sum;
+    logic               ahead_hit;
     logic               hit;
 
     logic               start_clock;
@@ -346,6 +350,20 @@ module sfd_power_det #(
 
     assign power_base = 6'(power_index) + 6'(power_index) + 6'(power_index);
 
+    // Split each new cell into lane and bin beside the compare
+    always_comb begin
+        for (int s = 0; s < 3; s++) begin
+            candidate_lane[s] = '0;
+            candidate_bin[s] = '0;
+            for (int c = 0; c < CELLS; c++) begin
+                if (power_base + 6'(s) == 6'(c)) begin
+                    candidate_lane[s] = 4'(c / 5);
+                    candidate_bin[s] = 3'(c % 5);
+                end
+            end
+        end
+    end
+
     always_comb begin
         noise_power = '0;
         for (int s = 0; s < 3; s++) begin
@@ -367,7 +385,8 @@ module sfd_power_det #(
         for (int s = 0; s < 3; s++) begin
             if (candidate_wins[s+1]) begin
                 best_power <= power[s];
-                best_cell <= power_base + 6'(s);
+                best_lane <= candidate_lane[s];
+                best_bin <= candidate_bin[s];
                 best_re <= power_a_re[s];
                 best_im <= power_a_im[s];
             end
@@ -375,29 +394,26 @@ module sfd_power_det #(
         noise_sum <= (power_first ? 35'd0 : noise_sum) + 35'(noise_power);
     end
 
-    // Compare the best power with the threshold at the decision
+    // Compare the best power with the threshold two cycles ahead of the decision
+    // The best cell is final from step 29 at ten lanes, so the early compare sees the same power.
     always_ff @(posedge clk) begin
         if (reset) begin
+            ahead_hit <= 1'b0;
             hit <= 1'b0;
-        end else if (step == DECISION) begin
-            hit <= 36'(best_power) > block_threshold;
-        end
-    end
-
-    // Split the best cell into lane and bin
-    always_comb begin
-        best_lane = '0;
-        best_bin = '0;
-        for (int c = 0; c < CELLS; c++) begin
-            if (best_cell == 6'(c)) begin
-                best_lane = 4'(c / 5);
-                best_bin = 3'(c % 5);
+        end else begin
+            if (step == DECISION - 6'd2) begin
+                ahead_hit <= 36'(best_power) > block_threshold;
+            end
+            if (step == DECISION) begin
+                hit <= ahead_hit;
             end
         end
     end
 
-    // Announce the decision one cycle ahead, with the best lane that already stands
+    // Announce the decision two cycles and one cycle ahead, with the best lane and hit that already stand
+    assign result_early = step == DECISION - 6'd1;
     assign result_ahead = step == DECISION;
+    assign result_ahead_hit = ahead_hit;
     assign result_best_lane = best_lane;
 
     // Drive the result, zero where there is no hit

@@ -19,7 +19,9 @@ module sfd_search_ctrl #(
     input  logic [7:0]       miss_ends_lock,
     output logic [7:0]       tracking_lost,
 
+    input  logic             result_early,
     input  logic             result_ahead,
+    input  logic             result_ahead_hit,
     input  logic [3:0]       result_best_lane,
     input  logic             result_valid,
     input  logic             result_hit,
@@ -318,60 +320,149 @@ module sfd_search_ctrl #(
         end
     end
 
-    // Form the position terms of a decision in the cycle before it
-    // Each base holds p + k or p plus the constants of its case, so the decision cycle adds only SF_LENGTH,
-    // -4W and the write of the cycle. The best lane stands before the hit is known and is used only on a hit.
-    logic        base_clock;
-    logic [23:0] hit_base;
-    logic [23:0] keep_base;
+    // Loss ranges of a block offset, also after the write of the cycle
+    function automatic logic block_lost_at(input logic [23:0] offset);
+        return offset >= LOST_LOW && offset <= LOST_HIGH;
+    endfunction
+
+    function automatic logic written_block_lost_at(input logic [23:0] offset);
+        return offset >= LOST_LOW + 24'd4 && offset <= LOST_HIGH + 24'd4;
+    endfunction
+
+    function automatic logic field_lost_at(input logic [21:0] word_offset);
+        return word_offset >= FIELD_LOST_LOW && word_offset <= FIELD_LOST_HIGH;
+    endfunction
+
+    function automatic logic written_field_lost_at(input logic [21:0] word_offset);
+        return word_offset >= FIELD_LOST_LOW + 22'd1 && word_offset <= FIELD_LOST_HIGH + 22'd1;
+    endfunction
+
+    function automatic logic [47:0] carry_save(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+        logic [23:0] sum;
+        logic [23:0] carry;
+        sum = first ^ second ^ third;
+        carry = ((first & second) | (first & third) | (second & third)) << 1;
+        return {carry, sum};
+    endfunction
+
+    function automatic logic [23:0] sum_of_three(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+        logic [47:0] terms;
+        terms = carry_save(first, second, third);
+        return 24'(fast_sum(32'(terms[23:0]), 32'(terms[47:24])));
+    endfunction
+
+    // Form the position terms of a decision two cycles before it
+    // Each base holds q or p plus the constants of its case, with 1 added for the count term below. The power
+    // detector's best lane and hit stand from then on.
+    logic        early_clock;
+    logic [23:0] length_base;
     logic [23:0] end_base;
     logic [23:0] fi_first_base;
     logic [23:0] fi_last_base;
     logic [23:0] ahead_position;
     logic [7:0]  decision_select;
-    logic [21:0] decision_count;
 
     assign ahead_position = result_position + 24'(result_best_lane);
 
-    sfd_clock_gate base_clock_gate (
+    sfd_clock_gate early_clock_gate (
         .clk         (clk),
-        .enable      (result_ahead),
+        .enable      (result_early),
         .test_enable (scan_enable),
-        .gated_clock (base_clock)
+        .gated_clock (early_clock)
     );
 
-    always_ff @(posedge base_clock) begin
-        hit_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
-        keep_base <= result_position + BLOCK_SPAN + 24'd1;
+    always_ff @(posedge early_clock) begin
+        decision_select <= 8'd1 << result_carrier;
+        if (result_ahead_hit) begin
+            length_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
+        end else begin
+            length_base <= result_position + BLOCK_SPAN + 24'd1;
+        end
         end_base <= result_position + LANE_STEP + BLOCK_SPAN + 24'd1;
         fi_first_base <= ahead_position + FIELD_FIRST + 24'd1;
         fi_last_base <= ahead_position + FIELD_LAST + 24'd1;
     end
 
-    // Decode the deciding carrier, and take its word count as it will stand in the decision cycle
+    // Subtract 4W in the cycle before the decision, with W as it will stand in the decision cycle
     // The count follows the word counter's own rule, cleared while the carrier is disabled and stepped by a write.
-    always_ff @(posedge base_clock) begin
-        decision_select <= 8'd1 << result_carrier;
-        if (carrier_enable[result_carrier]) begin
-            decision_count <= word_count[result_carrier] + 22'(write_hit[result_carrier]);
-        end else begin
-            decision_count <= 22'd0;
+    // Every sum but the one with SF_LENGTH is then final up to the write of the decision cycle, so its loss
+    // range is taken here for both cases of that write.
+    logic        ahead_clock;
+    logic        count_enabled;
+    logic        count_written;
+    logic [21:0] count_selected;
+    logic [23:0] count_term;
+    logic [23:0] prior_write_term;
+    logic [23:0] length_partial;
+    logic [23:0] length_bias_partial;
+    logic [23:0] short_partial;
+    logic        short_lost;
+    logic        short_written_lost;
+    logic [23:0] fi_first_partial;
+    logic        fi_first_partial_lost;
+    logic        fi_first_written_lost;
+    logic [23:0] fi_last_partial;
+
+    always_comb begin
+        count_selected = 22'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (decision_select[c]) begin
+                count_selected = count_selected | word_count[c];
+            end
         end
+    end
+
+    assign count_enabled = |(decision_select & carrier_enable);
+    assign count_written = |(decision_select & write_hit);
+    assign count_term = count_enabled ? ~{count_selected, 2'b00} : 24'hFFFFFF;
+    assign prior_write_term = (count_enabled && count_written) ? 24'hFFFFFC : 24'd0;
+
+    sfd_clock_gate ahead_clock_gate (
+        .clk         (clk),
+        .enable      (result_ahead),
+        .test_enable (scan_enable),
+        .gated_clock (ahead_clock)
+    );
+
+    always_ff @(posedge ahead_clock) begin
+        logic [47:0] length_terms;
+        logic [23:0] short_sum;
+        logic [23:0] fi_first_sum;
+
+        length_terms = carry_save(length_base, count_term, prior_write_term);
+        short_sum = sum_of_three(end_base, count_term, prior_write_term);
+        fi_first_sum = sum_of_three(fi_first_base, count_term, prior_write_term);
+
+        length_partial <= 24'(fast_sum(32'(length_terms[23:0]), 32'(length_terms[47:24])));
+        length_bias_partial <= sum_of_three(length_terms[23:0], length_terms[47:24], -LOST_LOW);
+        short_partial <= short_sum;
+        short_lost <= block_lost_at(short_sum);
+        short_written_lost <= written_block_lost_at(short_sum);
+        fi_first_partial <= fi_first_sum;
+        fi_first_partial_lost <= field_lost_at(fi_first_sum[23:2]);
+        fi_first_written_lost <= written_field_lost_at(fi_first_sum[23:2]);
+        fi_last_partial <= sum_of_three(fi_last_base, count_term, prior_write_term);
     end
 
     // Form the carrier's new offset at a block decision, and the offsets of a new FI job
     // A hit gives q + SF_LENGTH - N/2, a miss that keeps the lock p + SF_LENGTH, since the tracking block
-    // sits at e - N/2, and a miss that ends it p + N. The last case has its own adder, so the miss limit
-    // selects between two finished sums.
+    // sits at e - N/2, and a miss that ends it p + N. The sum with SF_LENGTH is also formed less the low end of
+    // the loss range, so its loss test needs no full compare.
     logic        decision_write;
     logic [23:0] decision_length;
     logic        decision_ends_lock;
+    logic [23:0] decision_write_term;
+    logic [23:0] length_offset;
+    logic [23:0] length_bias;
+    logic        length_lost;
     logic [23:0] decision_offset;
+    logic        decision_lost;
     logic [23:0] new_fi_first_offset;
+    logic        new_fi_first_lost;
     logic [23:0] new_fi_last_offset;
 
     assign decision_write = |(write_hit & decision_select);
-    assign decision_ends_lock = |(miss_ends_lock & decision_select);
+    assign decision_ends_lock = |(miss_ends_lock & decision_select) && !result_hit;
 
     always_comb begin
         decision_length = 24'd0;
@@ -382,45 +473,24 @@ module sfd_search_ctrl #(
         end
     end
 
-    function automatic logic [47:0] carry_save(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
-        logic [23:0] sum;
-        logic [23:0] carry;
-        sum = first ^ second ^ third;
-        carry = ((first & second) | (first & third) | (second & third)) << 1;
-        return {carry, sum};
-    endfunction
+    assign decision_write_term = decision_write ? 24'hFFFFFC : 24'd0;
+    assign length_offset = sum_of_three(length_partial, decision_length, decision_write_term);
+    assign length_bias = sum_of_three(length_bias_partial, decision_length, decision_write_term);
+    assign length_lost = length_bias <= LOST_HIGH - LOST_LOW;
 
     always_comb begin
-        logic [23:0] count_term;
-        logic [23:0] write_term;
-        logic [23:0] length_base;
-        logic [47:0] length_1;
-        logic [47:0] length_2;
-        logic [47:0] short_1;
-        logic [47:0] first_1;
-        logic [47:0] last_1;
-        logic [23:0] short_offset;
-        logic [23:0] length_offset;
-
-        count_term = ~{decision_count, 2'b00};
-        write_term = decision_write ? 24'hFFFFFC : 24'd0;
-        length_base = result_hit ? hit_base : keep_base;
-
-        length_1 = carry_save(length_base, decision_length, count_term);
-        length_2 = carry_save(length_1[23:0], length_1[47:24], write_term);
-        length_offset = 24'(fast_sum(32'(length_2[23:0]), 32'(length_2[47:24])));
-
-        short_1 = carry_save(end_base, count_term, write_term);
-        short_offset = 24'(fast_sum(32'(short_1[23:0]), 32'(short_1[47:24])));
-
-        first_1 = carry_save(fi_first_base, count_term, write_term);
-        new_fi_first_offset = 24'(fast_sum(32'(first_1[23:0]), 32'(first_1[47:24])));
-
-        last_1 = carry_save(fi_last_base, count_term, write_term);
-        new_fi_last_offset = 24'(fast_sum(32'(last_1[23:0]), 32'(last_1[47:24])));
-
-        decision_offset = (!result_hit && decision_ends_lock) ? short_offset : length_offset;
+        if (decision_ends_lock) begin
+            decision_offset = decision_write ? short_partial - 24'd4 : short_partial;
+            decision_lost = decision_write ? short_written_lost : short_lost;
+        end else begin
+            decision_offset = length_offset;
+            decision_lost = length_lost;
+        end
     end
+
+    assign new_fi_first_offset = decision_write ? fi_first_partial - 24'd4 : fi_first_partial;
+    assign new_fi_first_lost = decision_write ? fi_first_written_lost : fi_first_partial_lost;
+    assign new_fi_last_offset = decision_write ? fi_last_partial - 24'd4 : fi_last_partial;
 
     // Step the offset of the carrier that started an acquisition block, with and without a write
     // At most one carrier advances in a cycle, so it shares the two adders, and the write only selects.
@@ -472,30 +542,37 @@ module sfd_search_ctrl #(
         // Step the offset of a written carrier
         assign written_step = block_offset[c] - 24'd4;
 
+        // Choose the new offset, with the decision last because it comes last
+        logic        cleared;
+        logic [23:0] kept_offset;
         logic [23:0] next_offset;
+        logic        next_lost;
+
+        assign cleared = reset || !carrier_enable[c];
 
         always_comb begin
-            if (reset || !carrier_enable[c]) begin
-                next_offset = BLOCK_SPAN;
-            end else if (decided) begin
-                next_offset = decision_offset;
+            if (cleared) begin
+                kept_offset = BLOCK_SPAN;
             end else if (jump[c]) begin
-                next_offset = write_hit[c] ? 24'hFFFFFB : 24'hFFFFFF;
+                kept_offset = write_hit[c] ? 24'hFFFFFB : 24'hFFFFFF;
             end else if (tracking_lost[c]) begin
-                next_offset = lost_step;
+                kept_offset = lost_step;
             end else if (advance[c]) begin
-                next_offset = advanced_step;
+                kept_offset = advanced_step;
             end else if (write_hit[c]) begin
-                next_offset = written_step;
+                kept_offset = written_step;
             end else begin
-                next_offset = block_offset[c];
+                kept_offset = block_offset[c];
             end
         end
+
+        assign next_offset = (decided && !cleared) ? decision_offset : kept_offset;
+        assign next_lost = (decided && !cleared) ? decision_lost : block_lost_at(kept_offset);
 
         // Register the loss range of the new offset with it
         always_ff @(posedge clk) begin
             block_offset[c] <= next_offset;
-            offset_lost[c] <= next_offset >= LOST_LOW && next_offset <= LOST_HIGH;
+            offset_lost[c] <= next_lost;
         end
 
         // Hold the acquisition step for one cycle after a start
@@ -631,21 +708,18 @@ module sfd_search_ctrl #(
     end
 
     // Step both FI offsets and register the loss range of the first
-    logic [23:0] fi_first_next;
+    logic [23:0] fi_first_kept;
 
-    always_comb begin
-        if (fi_create) begin
-            fi_first_next = new_fi_first_offset;
-        end else if (write_hit[fi_pending_carrier]) begin
-            fi_first_next = fi_first_offset - 24'd4;
-        end else begin
-            fi_first_next = fi_first_offset;
-        end
-    end
+    assign fi_first_kept = write_hit[fi_pending_carrier] ? fi_first_offset - 24'd4 : fi_first_offset;
 
     always_ff @(posedge clk) begin
-        fi_first_offset <= fi_first_next;
-        fi_first_lost <= fi_first_next[23:2] >= FIELD_LOST_LOW && fi_first_next[23:2] <= FIELD_LOST_HIGH;
+        if (fi_create) begin
+            fi_first_offset <= new_fi_first_offset;
+            fi_first_lost <= new_fi_first_lost;
+        end else begin
+            fi_first_offset <= fi_first_kept;
+            fi_first_lost <= field_lost_at(fi_first_kept[23:2]);
+        end
         if (fi_create) begin
             fi_last_offset <= new_fi_last_offset;
         end else if (write_hit[fi_pending_carrier]) begin
