@@ -597,7 +597,8 @@ module sfd_search_ctrl #(
     end
 
     // Count skipped offsets
-    // The jumps of a cycle and the count are reduced to two carry-save vectors, so one adder closes the count.
+    // The count is kept as a sum word and a carry word, so the jumps of a cycle only pass carry-save adders, and
+    // one adder forms the count for the status register.
     function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second, input logic [31:0] third);
         logic [31:0] sum;
         logic [31:0] carry;
@@ -606,53 +607,62 @@ module sfd_search_ctrl #(
         return {carry, sum};
     endfunction
 
-    logic [31:0] skipped_next;
+    logic [31:0] skipped_sum;
+    logic [31:0] skipped_carry;
+    logic [63:0] skipped_next;
 
     always_comb begin
-        logic [8:0][31:0] operand;
-        logic [5:0][31:0] level_1;
-        logic [3:0][31:0] level_2;
-        logic [2:0][31:0] level_3;
-        logic [1:0][31:0] level_4;
+        logic [9:0][31:0] operand;
+        logic [6:0][31:0] level_1;
+        logic [4:0][31:0] level_2;
+        logic [3:0][31:0] level_3;
+        logic [2:0][31:0] level_4;
 
         for (int c = 0; c < 8; c++) begin
             operand[c] = jump[c] ? {8'd0, ~block_offset[c]} : 32'd0;
         end
-        operand[8] = skipped_count;
+        operand[8] = skipped_sum;
+        operand[9] = skipped_carry;
         level_1[1:0] = compress(operand[0], operand[1], operand[2]);
         level_1[3:2] = compress(operand[3], operand[4], operand[5]);
         level_1[5:4] = compress(operand[6], operand[7], operand[8]);
+        level_1[6] = operand[9];
         level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
         level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
+        level_2[4] = level_1[6];
         level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
-        level_3[2] = level_2[3];
-        level_4 = compress(level_3[0], level_3[1], level_3[2]);
-        skipped_next = fast_sum(level_4[0], level_4[1]);
+        level_3[3:2] = {level_2[4], level_2[3]};
+        level_4[1:0] = compress(level_3[0], level_3[1], level_3[2]);
+        level_4[2] = level_3[3];
+        skipped_next = compress(level_4[0], level_4[1], level_4[2]);
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            skipped_count <= 32'd0;
+            skipped_sum <= 32'd0;
+            skipped_carry <= 32'd0;
         end else begin
-            skipped_count <= skipped_next;
+            skipped_sum <= skipped_next[31:0];
+            skipped_carry <= skipped_next[63:32];
         end
     end
 
+    assign skipped_count = fast_sum(skipped_sum, skipped_carry);
+
     // Count block starts
-    // The toggle mask depends on the count alone, so the late start signal only gates the last gate of each bit.
-    logic [31:0] blocks_toggle;
-
-    assign blocks_toggle[0] = 1'b1;
-
-    for (genvar i = 1; i < 32; i++) begin : blocks_carry
-        assign blocks_toggle[i] = &blocks_count[i - 1:0];
-    end
+    // The next count is formed from the count alone, so the late start signal only selects it. It is stale in
+    // the cycle after a start, when the busy read stream keeps any block from starting.
+    logic [31:0] blocks_following;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             blocks_count <= 32'd0;
+            blocks_following <= 32'd1;
         end else begin
-            blocks_count <= blocks_count ^ (blocks_toggle & {32{start_block}});
+            if (start_block) begin
+                blocks_count <= blocks_following;
+            end
+            blocks_following <= blocks_count + 32'd1;
         end
     end
 
