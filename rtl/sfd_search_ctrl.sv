@@ -151,16 +151,18 @@ module sfd_search_ctrl #(
     end
 
     // Evaluate the start conditions of each carrier's next block
+    // In the cycle after a start the offset of the started carrier is stale, so the loss tests skip it. The start
+    // tests need no such mask, because the read stream is busy in that cycle and no job can start.
     for (genvar c = 0; c < 8; c++) begin : block_state
-        assign block_complete[c] = block_offset[c][23] && !advance[c];
+        assign block_complete[c] = block_offset[c][23] && !offset_lost[c];
         assign block_lost[c] = offset_lost[c] && !advance[c];
 
         assign acquire[c] = carrier_enable[c] && !locked[c];
         assign trackable[c] = carrier_enable[c] && locked[c] && !tracking_in_flight[c];
         assign jump[c] = acquire[c] && block_lost[c];
         assign tracking_lost[c] = trackable[c] && block_lost[c];
-        assign track_ready[c] = trackable[c] && block_complete[c] && !block_lost[c];
-        assign acquire_ready[c] = acquire[c] && block_complete[c] && !block_lost[c];
+        assign track_ready[c] = trackable[c] && block_complete[c];
+        assign acquire_ready[c] = acquire[c] && block_complete[c];
     end
 
     // Evaluate the pending FI job, whose offsets are q + 270 - 4W and q + 719 - 4W
@@ -492,29 +494,6 @@ module sfd_search_ctrl #(
     assign new_fi_first_lost = decision_write ? fi_first_written_lost : fi_first_partial_lost;
     assign new_fi_last_offset = decision_write ? fi_last_partial - 24'd4 : fi_last_partial;
 
-    // Step the offset of the carrier that started an acquisition block, with and without a write
-    // At most one carrier advances in a cycle, so it shares the two adders, and the write only selects.
-    logic [23:0] advanced_offset;
-    logic        advanced_write;
-    logic [23:0] advanced_step;
-    logic [23:0] advanced_plain;
-    logic [23:0] advanced_written;
-
-    always_comb begin
-        advanced_offset = 24'd0;
-        advanced_write = 1'b0;
-        for (int c = 0; c < 8; c++) begin
-            if (advance[c]) begin
-                advanced_offset = advanced_offset | block_offset[c];
-                advanced_write = advanced_write | write_hit[c];
-            end
-        end
-    end
-
-    assign advanced_plain = advanced_offset + LANE_STEP;
-    assign advanced_written = advanced_offset + LANE_STEP - 24'd4;
-    assign advanced_step = advanced_write ? advanced_written : advanced_plain;
-
     // Update each carrier's block offset
     logic fi_create;
 
@@ -532,11 +511,12 @@ module sfd_search_ctrl #(
         assign decided = decision_select[c] && (fi_create || decision_track_miss);
 
         // Step a lost tracking block by N if it ends the lock, by SF_LENGTH if not
-        // Both sums are formed, so the miss limit only selects one.
+        // Both sums are formed, so the miss limit only selects one. The step by N also advances an
+        // acquisition block in the cycle after its start.
         assign write_term = write_hit[c] ? 24'hFFFFFC : 24'd0;
         assign length_terms = carry_save(block_offset[c], superframe_length[c], write_term);
         assign length_step = 24'(fast_sum(32'(length_terms[23:0]), 32'(length_terms[47:24])));
-        assign short_step = write_hit[c] ? block_offset[c] + LANE_STEP - 24'd4 : block_offset[c] + LANE_STEP;
+        assign short_step = block_offset[c] + (write_hit[c] ? LANE_STEP - 24'd4 : LANE_STEP);
         assign lost_step = miss_ends_lock[c] ? short_step : length_step;
 
         // Step the offset of a written carrier
@@ -558,7 +538,7 @@ module sfd_search_ctrl #(
             end else if (tracking_lost[c]) begin
                 kept_offset = lost_step;
             end else if (advance[c]) begin
-                kept_offset = advanced_step;
+                kept_offset = short_step;
             end else if (write_hit[c]) begin
                 kept_offset = written_step;
             end else begin
@@ -893,15 +873,20 @@ module sfd_search_ctrl #(
         .gated_clock (descriptor_clock)
     );
 
+    // Every carrier's SOSF index is taken at the start, and the job's carrier selects one after it, because the
+    // carrier is known late in the start cycle.
+    logic [7:0][7:0] start_sosf_index;
+
     always_ff @(posedge descriptor_clock) begin
         job_carrier <= start_carrier;
         job_tracking <= start_track;
-        job_sosf_index <= sosf_index[start_carrier];
+        start_sosf_index <= sosf_index;
         start_offset <= start_fi ? fi_pending_position : chosen_offset;
         start_count <= start_fi ? 22'd0 : chosen_count;
         start_was_block <= !start_fi;
     end
 
+    assign job_sosf_index = start_sosf_index[job_carrier];
     assign job_position = start_offset + {start_count, 2'b00} - (start_was_block ? BLOCK_SPAN : 24'd0);
 
     sfd_clock_gate reference_clock_gate (
