@@ -95,6 +95,7 @@ module meghna_sfd #(
     logic [7:0][23:0] expected_position;
     logic [7:0]       miss_ends_lock;
     logic [23:0]      detected_position;
+    logic [23:0]      decision_length;
     logic             decision_lock;
     logic             decision_track_hit;
     logic             decision_track_miss;
@@ -202,17 +203,22 @@ module meghna_sfd #(
     // The copy loads in the AXI cycle after a write or a reset cycle and while the AXI domain is in reset,
     // which covers every change of its source, even after a reset of one cycle. It has no core reset, because
     // a core reset keeps the configuration.
-    logic configuration_clock;
+    logic       configuration_clock;
+    logic       configuration_load;
+    logic [7:0] enable_source;
+
+    assign configuration_load = configuration_written || axi_in_reset;
+    assign enable_source = enable_register & {8{!axi_in_reset}};
 
     sfd_clock_gate configuration_clock_gate (
         .clk         (clk),
-        .enable      (configuration_written || axi_in_reset),
+        .enable      (configuration_load),
         .test_enable (scan_enable),
         .gated_clock (configuration_clock)
     );
 
     always_ff @(posedge configuration_clock) begin
-        carrier_enable <= enable_register & {8{!axi_in_reset}};
+        carrier_enable <= enable_source;
         threshold <= threshold_register;
         miss_limit <= miss_limit_register;
         sosf_index <= sosf_index_register;
@@ -222,6 +228,7 @@ module meghna_sfd #(
     // Symbol ingress
     logic             write_valid;
     logic [2:0]       write_carrier;
+    logic [7:0]       write_select;
     logic [7:0]       write_address;
     logic [63:0]      write_data;
     logic [7:0][21:0] word_count;
@@ -238,6 +245,7 @@ module meghna_sfd #(
         .carrier_enable (carrier_enable),
         .write_valid    (write_valid),
         .write_carrier  (write_carrier),
+        .write_select   (write_select),
         .write_address  (write_address),
         .write_data     (write_data),
         .word_count     (word_count)
@@ -576,12 +584,15 @@ module meghna_sfd #(
         .clk                    (clk),
         .reset                  (reset),
         .scan_enable            (scan_enable),
-        .carrier_enable         (carrier_enable),
+        .configuration_load     (configuration_load),
+        .enable_source          (enable_source),
+        .length_source          (superframe_length_register),
         .sosf_index             (sosf_index),
         .superframe_length      (superframe_length),
         .word_count             (word_count),
         .write_valid            (write_valid),
         .write_carrier          (write_carrier),
+        .write_select           (write_select),
         .cycle_count            (cycle_count),
         .locked                 (locked),
         .miss_ends_lock         (miss_ends_lock),
@@ -598,11 +609,13 @@ module meghna_sfd #(
         .result_carrier         (result_carrier),
         .result_position        (result_position),
         .result_tracking        (result_tracking),
+        .result_estimate_valid  (result_estimate_valid),
         .detected_position      (detected_position),
         .decision_lock          (decision_lock),
         .decision_track_hit     (decision_track_hit),
         .decision_track_miss    (decision_track_miss),
         .decision_credit_return (decision_credit_return),
+        .decision_length        (decision_length),
         .fi_result_valid        (fi_result_valid),
         .fi_carrier             (fi_carrier),
         .fi_report_valid        (fi_report_valid),
@@ -664,6 +677,7 @@ module meghna_sfd #(
         .scan_enable              (scan_enable),
         .carrier_enable           (carrier_enable),
         .superframe_length        (superframe_length),
+        .decision_length          (decision_length),
         .miss_limit               (miss_limit),
         .result_ahead             (result_ahead),
         .result_best_lane         (result_best_lane),

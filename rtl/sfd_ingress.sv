@@ -12,6 +12,7 @@ module sfd_ingress (
     input  logic [7:0]       carrier_enable,
     output logic             write_valid,
     output logic [2:0]       write_carrier,
+    output logic [7:0]       write_select,
     output logic [7:0]       write_address,
     output logic [63:0]      write_data,
     output logic [7:0][21:0] word_count
@@ -87,12 +88,14 @@ module sfd_ingress (
         end
     end
 
-    // Issue the write request of a completed word
+    // Issue the write request of a completed word, with its carrier also decoded
     always_ff @(posedge clk) begin
         if (reset) begin
             write_valid <= 1'b0;
+            write_select <= 8'd0;
         end else begin
             write_valid <= complete;
+            write_select <= complete ? 8'd1 << input_carrier : 8'd0;
         end
     end
 

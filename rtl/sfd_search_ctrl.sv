@@ -7,12 +7,15 @@ module sfd_search_ctrl #(
     input  logic             reset,
     input  logic             scan_enable,
 
-    input  logic [7:0]       carrier_enable,
+    input  logic             configuration_load,
+    input  logic [7:0]       enable_source,
+    input  logic [7:0][23:0] length_source,
     input  logic [7:0][7:0]  sosf_index,
     input  logic [7:0][23:0] superframe_length,
     input  logic [7:0][21:0] word_count,
     input  logic             write_valid,
     input  logic [2:0]       write_carrier,
+    input  logic [7:0]       write_select,
     input  logic [15:0]      cycle_count,
 
     input  logic [7:0]       locked,
@@ -31,11 +34,13 @@ module sfd_search_ctrl #(
     input  logic [2:0]       result_carrier,
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
+    input  logic             result_estimate_valid,
     input  logic [23:0]      detected_position,
     input  logic             decision_lock,
     input  logic             decision_track_hit,
     input  logic             decision_track_miss,
     input  logic             decision_credit_return,
+    output logic [23:0]      decision_length,
 
     input  logic             fi_result_valid,
     input  logic [2:0]       fi_carrier,
@@ -145,10 +150,25 @@ module sfd_search_ctrl #(
         return half_sum ^ {carry_generate[30:0], 1'b0};
     endfunction
 
-    // Decode writes of this cycle
-    for (genvar c = 0; c < 8; c++) begin : write_decode
-        assign write_hit[c] = write_valid && write_carrier == 3'(c);
+    // Keep an own copy of the carrier enables beside the start logic
+    // It loads from the same source in the same cycles as the core's configuration copy, so both hold the same
+    // value in every cycle.
+    logic       enable_clock;
+    logic [7:0] carrier_enable;
+
+    sfd_clock_gate enable_clock_gate (
+        .clk         (clk),
+        .enable      (configuration_load),
+        .test_enable (scan_enable),
+        .gated_clock (enable_clock)
+    );
+
+    always_ff @(posedge enable_clock) begin
+        carrier_enable <= enable_source;
     end
+
+    // Take the writes of this cycle, decoded by the ingress
+    assign write_hit = write_select;
 
     // Evaluate the start conditions of each carrier's next block
     // In the cycle after a start the offset of the started carrier is stale, so the loss tests skip it. The start
@@ -362,9 +382,19 @@ module sfd_search_ctrl #(
     logic [23:0] fi_first_base;
     logic [23:0] fi_last_base;
     logic [23:0] ahead_position;
+    logic [7:0]  early_select;
     logic [7:0]  decision_select;
+    logic        enabled_ahead;
+    logic        enable_ahead;
+    logic [21:0] count_ahead;
+    logic [21:0] count_ahead_next;
 
     assign ahead_position = result_position + 24'(result_best_lane);
+
+    // Decode the deciding carrier in every cycle, since it stands from the block's last word on
+    always_ff @(posedge clk) begin
+        early_select <= 8'd1 << result_carrier;
+    end
 
     sfd_clock_gate early_clock_gate (
         .clk         (clk),
@@ -373,8 +403,23 @@ module sfd_search_ctrl #(
         .gated_clock (early_clock)
     );
 
+    // Take the enable and the word count as they will stand in the cycle before the decision
+    // The enable follows its copy's load, and the count the word counter's own rule.
+    assign enabled_ahead = configuration_load ? |(early_select & enable_source) : |(early_select & carrier_enable);
+
+    always_comb begin
+        count_ahead_next = 22'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (early_select[c] && carrier_enable[c]) begin
+                count_ahead_next = word_count[c] + 22'(write_hit[c]);
+            end
+        end
+    end
+
     always_ff @(posedge early_clock) begin
-        decision_select <= 8'd1 << result_carrier;
+        decision_select <= early_select;
+        enable_ahead <= enabled_ahead;
+        count_ahead <= enabled_ahead ? count_ahead_next : 22'd0;
         if (result_ahead_hit) begin
             length_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
         end else begin
@@ -386,13 +431,11 @@ module sfd_search_ctrl #(
     end
 
     // Subtract 4W in the cycle before the decision, with W as it will stand in the decision cycle
-    // The count follows the word counter's own rule, cleared while the carrier is disabled and stepped by a write.
+    // The count follows the word counter's own rule again, cleared while the carrier is disabled and stepped by a write.
     // Every sum but the one with SF_LENGTH is then final up to the write of the decision cycle, so its loss
     // range is taken here for both cases of that write.
     logic        ahead_clock;
-    logic        count_enabled;
     logic        count_written;
-    logic [21:0] count_selected;
     logic [23:0] count_term;
     logic [23:0] prior_write_term;
     logic [23:0] length_partial;
@@ -405,19 +448,9 @@ module sfd_search_ctrl #(
     logic        fi_first_written_lost;
     logic [23:0] fi_last_partial;
 
-    always_comb begin
-        count_selected = 22'd0;
-        for (int c = 0; c < 8; c++) begin
-            if (decision_select[c]) begin
-                count_selected = count_selected | word_count[c];
-            end
-        end
-    end
-
-    assign count_enabled = |(decision_select & carrier_enable);
     assign count_written = |(decision_select & write_hit);
-    assign count_term = count_enabled ? ~{count_selected, 2'b00} : 24'hFFFFFF;
-    assign prior_write_term = (count_enabled && count_written) ? 24'hFFFFFC : 24'd0;
+    assign count_term = ~{count_ahead, 2'b00};
+    assign prior_write_term = (enable_ahead && count_written) ? 24'hFFFFFC : 24'd0;
 
     sfd_clock_gate ahead_clock_gate (
         .clk         (clk),
@@ -425,6 +458,32 @@ module sfd_search_ctrl #(
         .test_enable (scan_enable),
         .gated_clock (ahead_clock)
     );
+
+    // Take the SF_LENGTH and the kind of the decision in the cycle before it
+    // The configuration copy loads its source at the end of a cycle with configuration_load, so the source
+    // gives the value that stands in the decision cycle then. A decision that applies moves the carrier's
+    // offset unless it is an acquisition block without a hit or without a valid estimate.
+    logic [23:0] standing_length;
+    logic [23:0] loading_length;
+    logic        decision_moves;
+    logic        decision_tracking;
+
+    always_comb begin
+        standing_length = 24'd0;
+        loading_length = 24'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (decision_select[c]) begin
+                standing_length = standing_length | superframe_length[c];
+                loading_length = loading_length | length_source[c];
+            end
+        end
+    end
+
+    always_ff @(posedge ahead_clock) begin
+        decision_length <= configuration_load ? loading_length : standing_length;
+        decision_tracking <= result_tracking;
+        decision_moves <= result_tracking || (result_estimate_valid && result_ahead_hit);
+    end
 
     always_ff @(posedge ahead_clock) begin
         logic [47:0] length_terms;
@@ -451,7 +510,6 @@ module sfd_search_ctrl #(
     // sits at e - N/2, and a miss that ends it p + N. The sum with SF_LENGTH is also formed less the low end of
     // the loss range, so its loss test needs no full compare.
     logic        decision_write;
-    logic [23:0] decision_length;
     logic        decision_ends_lock;
     logic [23:0] decision_write_term;
     logic [23:0] length_offset;
@@ -465,15 +523,6 @@ module sfd_search_ctrl #(
 
     assign decision_write = |(write_hit & decision_select);
     assign decision_ends_lock = |(miss_ends_lock & decision_select) && !result_hit;
-
-    always_comb begin
-        decision_length = 24'd0;
-        for (int c = 0; c < 8; c++) begin
-            if (decision_select[c]) begin
-                decision_length = decision_length | superframe_length[c];
-            end
-        end
-    end
 
     assign decision_write_term = decision_write ? 24'hFFFFFC : 24'd0;
     assign length_offset = sum_of_three(length_partial, decision_length, decision_write_term);
@@ -508,7 +557,8 @@ module sfd_search_ctrl #(
         logic [23:0] lost_step;
         logic [23:0] written_step;
 
-        assign decided = decision_select[c] && (fi_create || decision_track_miss);
+        assign decided = result_valid && decision_select[c] && decision_moves && carrier_enable[c]
+                         && (decision_tracking ? locked[c] : !locked[c]);
 
         // Step a lost tracking block by N if it ends the lock, by SF_LENGTH if not
         // Both sums are formed, so the miss limit only selects one. The step by N also advances an

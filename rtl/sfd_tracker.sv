@@ -7,6 +7,7 @@ module sfd_tracker (
 
     input  logic [7:0]       carrier_enable,
     input  logic [7:0][23:0] superframe_length,
+    input  logic [23:0]      decision_length,
     input  logic [2:0]       miss_limit,
 
     input  logic             result_ahead,
@@ -45,7 +46,6 @@ module sfd_tracker (
     logic [23:0] next_expected;
     logic        detected_clock;
     logic [7:0]  decision_select;
-    logic [23:0] decided_length;
     logic [23:0] decided_expected;
     logic [2:0]  decided_misses;
 
@@ -58,12 +58,10 @@ module sfd_tracker (
 
     // Select the deciding carrier's state
     always_comb begin
-        decided_length = 24'd0;
         decided_expected = 24'd0;
         decided_misses = 3'd0;
         for (int c = 0; c < 8; c++) begin
             if (decision_select[c]) begin
-                decided_length = decided_length | superframe_length[c];
                 decided_expected = decided_expected | expected_position[c];
                 decided_misses = decided_misses | miss_count[c];
             end
@@ -97,8 +95,8 @@ module sfd_tracker (
         decision_select <= 8'd1 << result_carrier;
     end
 
-    // Form the next expected position with the SF_LENGTH of the decision cycle
-    assign next_expected = detected_position + decided_length;
+    // Form the next expected position with the SF_LENGTH of the decision cycle, which the search controller selects
+    assign next_expected = detected_position + decision_length;
 
     // Report fields: q on a hit, e before the update on a miss
     assign block_report_position = result_hit ? detected_position : decided_expected;
