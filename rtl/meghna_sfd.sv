@@ -67,7 +67,7 @@ module meghna_sfd #(
     logic             stream_last;
     logic             stream_fi;
     logic             start_block;
-    logic [7:0]       start_select;
+    logic [7:0]       start_choice;
     logic [2:0]       job_carrier;
     logic [23:0]      job_position;
     logic             job_tracking;
@@ -636,7 +636,7 @@ module meghna_sfd #(
         .stream_last            (stream_last),
         .stream_fi              (stream_fi),
         .start_block            (start_block),
-        .start_select           (start_select),
+        .start_choice           (start_choice),
         .job_carrier            (job_carrier),
         .job_position           (job_position),
         .job_tracking           (job_tracking),
@@ -657,7 +657,7 @@ module meghna_sfd #(
         .carrier_enable           (carrier_enable),
         .threshold                (threshold),
         .start_block              (start_block),
-        .start_select             (start_select),
+        .start_choice             (start_choice),
         .result_early             (result_early),
         .result_ahead             (result_ahead),
         .result_carrier           (result_carrier),

@@ -9,7 +9,7 @@ module sfd_noise_est (
     input  logic [7:0]       threshold,
 
     input  logic             start_block,
-    input  logic [7:0]       start_select,
+    input  logic [7:0]       start_choice,
 
     input  logic             result_early,
     input  logic             result_ahead,
@@ -111,6 +111,7 @@ module sfd_noise_est (
     end
 
     // Sample the estimate and THRESHOLD that stand in the start cycle
+    // The choice names the carrier of the block that starts and is used only with start_block.
     logic        start_clock;
     logic [31:0] start_noise;
     logic [7:0]  start_factor;
@@ -121,7 +122,7 @@ module sfd_noise_est (
         selected_noise = 32'd0;
         selected_valid = 1'b0;
         for (int c = 0; c < 8; c++) begin
-            if (start_select[c]) begin
+            if (start_choice[c]) begin
                 selected_noise = selected_noise | noise[c];
                 selected_valid = selected_valid | estimate_valid[c];
             end

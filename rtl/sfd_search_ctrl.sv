@@ -65,7 +65,7 @@ module sfd_search_ctrl #(
     output logic             stream_fi,
 
     output logic             start_block,
-    output logic [7:0]       start_select,
+    output logic [7:0]       start_choice,
     output logic [2:0]       job_carrier,
     output logic [23:0]      job_position,
     output logic             job_tracking,
@@ -253,7 +253,7 @@ module sfd_search_ctrl #(
     assign start_any = start_block || start_fi;
 
     assign block_choice = (slot_open && (|track_ready)) ? track_choice : acquire_choice;
-    assign start_select = block_choice & {8{start_block}};
+    assign start_choice = block_choice;
 
     always_comb begin
         block_carrier = 3'd0;
@@ -680,18 +680,30 @@ module sfd_search_ctrl #(
     assign skipped_count = fast_sum(skipped_sum, skipped_carry);
 
     // Count block starts
-    // The next count is formed from the count alone, so the late start signal only selects it. It is stale in
-    // the cycle after a start, when the busy read stream keeps any block from starting.
+    // The next count is formed from the count alone, so the late start signal only enables its clock. It is
+    // stale in the cycle after a start, when the busy read stream keeps any block from starting.
+    logic        blocks_clock;
     logic [31:0] blocks_following;
+
+    sfd_clock_gate blocks_clock_gate (
+        .clk         (clk),
+        .enable      (reset || start_block),
+        .test_enable (scan_enable),
+        .gated_clock (blocks_clock)
+    );
+
+    always_ff @(posedge blocks_clock) begin
+        if (reset) begin
+            blocks_count <= 32'd0;
+        end else begin
+            blocks_count <= blocks_following;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            blocks_count <= 32'd0;
             blocks_following <= 32'd1;
         end else begin
-            if (start_block) begin
-                blocks_count <= blocks_following;
-            end
             blocks_following <= blocks_count + 32'd1;
         end
     end
@@ -797,18 +809,20 @@ module sfd_search_ctrl #(
     // The first word of a block at p is p / 4, and p = u - (N + 268) + 4W.
     logic [7:0][7:0] first_address;
 
+    logic [7:0][6:0] block_length;
+
     for (genvar c = 0; c < 8; c++) begin : address
         logic [9:0] first_symbol;
 
         assign first_symbol = block_offset[c][9:0] - BLOCK_SPAN[9:0];
         assign first_address[c] = first_symbol[9:2] + word_count[c][7:0];
+        assign block_length[c] = 7'((10'(first_symbol[1:0]) + 10'(BLOCK_SPAN)) >> 2) + 7'd1;
     end
 
     // Select the first word and length of the starting job
     logic [23:0] chosen_offset;
     logic [21:0] chosen_count;
     logic [7:0]  block_address;
-    logic [1:0]  block_phase;
     logic [6:0]  block_words;
     logic [9:0]  field_start;
     logic [6:0]  field_words;
@@ -820,17 +834,16 @@ module sfd_search_ctrl #(
         chosen_offset = 24'd0;
         chosen_count = 22'd0;
         block_address = 8'd0;
+        block_words = 7'd0;
         for (int c = 0; c < 8; c++) begin
             if (block_choice[c]) begin
                 chosen_offset = chosen_offset | block_offset[c];
                 chosen_count = chosen_count | word_count[c];
                 block_address = block_address | first_address[c];
+                block_words = block_words | block_length[c];
             end
         end
     end
-
-    assign block_phase = chosen_offset[1:0] - BLOCK_SPAN[1:0];
-    assign block_words = 7'((10'(block_phase) + 10'(BLOCK_SPAN)) >> 2) + 7'd1;
     assign field_start = fi_pending_position[9:0] + 10'(FIELD_FIRST);
     assign field_words = 7'((10'(field_start[1:0]) + 10'(FIELD_LAST - FIELD_FIRST)) >> 2) + 7'd1;
 
