@@ -44,6 +44,7 @@ module sfd_noise_est (
     // The estimate that stands in the decision cycle is the one of the cycle before, or 0 when the carrier
     // is cleared in that cycle, because no other decision can fall between them.
     logic        update_clock;
+    logic        standing_cleared;
     logic [31:0] standing_noise;
     logic [35:0] weighted_sum;
     logic [31:0] updated_noise;
@@ -51,15 +52,13 @@ module sfd_noise_est (
     always_comb begin
         standing_noise = 32'd0;
         for (int c = 0; c < 8; c++) begin
-            if (decision_select[c] && carrier_enable[c]) begin
+            if (decision_select[c]) begin
                 standing_noise = standing_noise | noise[c];
             end
         end
-        if (reset) begin
-            standing_noise = 32'd0;
-        end
     end
 
+    assign standing_cleared = reset || !(|(decision_select & carrier_enable));
     assign weighted_sum = {standing_noise, 4'd0} - 36'(standing_noise) + 36'(result_noise_sample);
 
     sfd_clock_gate update_clock_gate (
@@ -70,7 +69,11 @@ module sfd_noise_est (
     );
 
     always_ff @(posedge update_clock) begin
-        updated_noise <= weighted_sum[35:4];
+        if (standing_cleared) begin
+            updated_noise <= {4'd0, result_noise_sample[31:4]};
+        end else begin
+            updated_noise <= weighted_sum[35:4];
+        end
     end
 
     for (genvar c = 0; c < 8; c++) begin : carrier
@@ -144,12 +147,14 @@ module sfd_noise_est (
 
     // Multiply two bits a cycle, radix-4 Booth digits from the top
     // The threshold is complete after five steps, in cycle a+6, which is before the block's first word reaches the
-    // power detector (a+8 at the earliest).
-    logic [2:0]         product_step;
-    logic               product_clock;
-    logic [2:0]         digit_bits;
-    logic signed [41:0] partial;
-    logic signed [41:0] product;
+    // power detector (a+8 at the earliest). The first step starts from 0, so the product needs no clear at the start.
+    logic [2:0]  product_step;
+    logic        product_clock;
+    logic [2:0]  digit_bits;
+    logic [41:0] multiple;
+    logic        negative;
+    logic [41:0] product_base;
+    logic [41:0] product;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -172,29 +177,42 @@ module sfd_noise_est (
         end
     end
 
+    // Add a negative digit as the inverted multiple with a carry in, so one adder forms the step
     always_comb begin
+        multiple = 42'd0;
+        negative = 1'b0;
         case (digit_bits)
-            3'b001, 3'b010: partial = 42'(start_noise);
-            3'b011:         partial = 42'({start_noise, 1'b0});
-            3'b100:         partial = -42'({start_noise, 1'b0});
-            3'b101, 3'b110: partial = -42'(start_noise);
-            default:        partial = 42'd0;
+            3'b001, 3'b010: begin
+                multiple = 42'(start_noise);
+            end
+            3'b011: begin
+                multiple = 42'({start_noise, 1'b0});
+            end
+            3'b100: begin
+                multiple = ~42'({start_noise, 1'b0});
+                negative = 1'b1;
+            end
+            3'b101, 3'b110: begin
+                multiple = ~42'(start_noise);
+                negative = 1'b1;
+            end
+            default: begin
+                multiple = 42'd0;
+            end
         endcase
     end
 
     sfd_clock_gate product_clock_gate (
         .clk         (clk),
-        .enable      (start_block || product_step != 3'd0),
+        .enable      (product_step != 3'd0),
         .test_enable (scan_enable),
         .gated_clock (product_clock)
     );
 
+    assign product_base = (product_step == 3'd5) ? 42'd0 : {product[39:0], 2'b00};
+
     always_ff @(posedge product_clock) begin
-        if (start_block) begin
-            product <= 42'sd0;
-        end else begin
-            product <= (product <<< 2) + partial;
-        end
+        product <= product_base + multiple + 42'(negative);
     end
 
     assign job_threshold = product[39:4];
