@@ -384,7 +384,8 @@ module meghna_sfd #(
     logic [NUM_LANES-1:0]        holding_take;
     logic                        rotated_valid;
     logic [NUM_LANES-1:0]        rotated_select;
-    logic [NUM_LANES-1:0]        rotated_accumulate;
+    logic                        accumulate_valid;
+    logic [NUM_LANES-1:0]        accumulate_ahead;
     logic [4:0][15:0]            rotated_re;
     logic [4:0][15:0]            rotated_im;
     logic [(5*NUM_LANES+2)/3-1:0] read_select;
@@ -456,7 +457,8 @@ module meghna_sfd #(
         .holding_take   (holding_take),
         .rotated_valid  (rotated_valid),
         .rotated_select (rotated_select),
-        .rotated_accumulate (rotated_accumulate),
+        .accumulate_valid (accumulate_valid),
+        .accumulate_ahead (accumulate_ahead),
         .rotated_re     (rotated_re),
         .rotated_im     (rotated_im)
     );
@@ -469,7 +471,8 @@ module meghna_sfd #(
         .scan_enable    (scan_enable),
         .rotated_valid  (rotated_valid),
         .rotated_select (rotated_select),
-        .rotated_accumulate (rotated_accumulate),
+        .accumulate_valid (accumulate_valid),
+        .accumulate_ahead (accumulate_ahead),
         .rotated_re     (rotated_re),
         .rotated_im     (rotated_im),
         .read_select    (read_select),

@@ -9,7 +9,8 @@ module sfd_coh_acc #(
     input  logic                 scan_enable,
     input  logic                 rotated_valid,
     input  logic [NUM_LANES-1:0] rotated_select,
-    input  logic [NUM_LANES-1:0] rotated_accumulate,
+    input  logic                 accumulate_valid,
+    input  logic [NUM_LANES-1:0] accumulate_ahead,
     input  logic [4:0][15:0]     rotated_re,
     input  logic [4:0][15:0]     rotated_im,
     input  logic [READ_CYCLES-1:0] read_select,
@@ -26,17 +27,38 @@ module sfd_coh_acc #(
     logic [4:0][18:0]                next_re;
     logic [4:0][18:0]                next_im;
 
-    // Add the rotated sums to the lane's five bins; segment 0 selects no lane, so it loads
+    // Read the lane's five bins one cycle ahead; segment 0 selects no lane, so it loads
+    // The serializer takes the lanes in turn, so the lane that is read was not written in the cycle of the read.
+    logic             held_clock;
+    logic [4:0][18:0] held_re;
+    logic [4:0][18:0] held_im;
+
     always_comb begin
         lane_re = '0;
         lane_im = '0;
         for (int k = 0; k < NUM_LANES; k++) begin
-            lane_re = lane_re | (sum_re[k] & {95{rotated_accumulate[k]}});
-            lane_im = lane_im | (sum_im[k] & {95{rotated_accumulate[k]}});
+            lane_re = lane_re | (sum_re[k] & {95{accumulate_ahead[k]}});
+            lane_im = lane_im | (sum_im[k] & {95{accumulate_ahead[k]}});
         end
+    end
+
+    sfd_clock_gate held_gate (
+        .clk         (clk),
+        .enable      (accumulate_valid),
+        .test_enable (scan_enable),
+        .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        held_re <= lane_re;
+        held_im <= lane_im;
+    end
+
+    // Add the rotated sums to the lane's five bins
+    always_comb begin
         for (int i = 0; i < 5; i++) begin
-            next_re[i] = lane_re[i] + 19'($signed(rotated_re[i]));
-            next_im[i] = lane_im[i] + 19'($signed(rotated_im[i]));
+            next_re[i] = held_re[i] + 19'($signed(rotated_re[i]));
+            next_im[i] = held_im[i] + 19'($signed(rotated_im[i]));
         end
     end
 

@@ -12,7 +12,8 @@ module sfd_rotator #(
     output logic [NUM_LANES-1:0]       holding_take,
     output logic                       rotated_valid,
     output logic [NUM_LANES-1:0]       rotated_select,
-    output logic [NUM_LANES-1:0]       rotated_accumulate,
+    output logic                       accumulate_valid,
+    output logic [NUM_LANES-1:0]       accumulate_ahead,
     output logic [4:0][15:0]           rotated_re,
     output logic [4:0][15:0]           rotated_im
 );
@@ -318,9 +319,12 @@ module sfd_rotator #(
         .gated_clock (rotated_clock)
     );
 
+    // Name the lane whose sums the next rotated sums add to, one cycle ahead; segment 0 names none
+    assign accumulate_valid = product_valid;
+    assign accumulate_ahead = product_load ? '0 : product_select;
+
     always_ff @(posedge rotated_clock) begin
         rotated_select <= product_select;
-        rotated_accumulate <= product_load ? '0 : product_select;
         rotated_re[0] <= second_rr + second_ii;
         rotated_im[0] <= second_ir - second_ri;
         rotated_re[1] <= first_rr + first_ii;
