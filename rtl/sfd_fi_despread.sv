@@ -169,6 +169,8 @@ module sfd_fi_despread (
     logic [3:0] word_ending;
     logic [3:0] word_starting;
     logic [3:0] word_negate;
+    logic [2:0] ending_carries;
+    logic [2:0] starting_carries;
     logic word_ends;
     logic word_completes;
 
@@ -214,13 +216,16 @@ module sfd_fi_despread (
         assign following_negate[lane] = following_window[4'(4 + lane) - 4'(word_offset)];
     end
 
+    // Count the carries of the negated lanes with the lanes' classes, so the sums take them as one term
+    function automatic logic [2:0] ones(input logic [3:0] bits);
+        return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+    endfunction
+
     // Descramble each lane, inverting a negated symbol here and adding its carry with the sums
     logic signed [11:0] ending_term_re [4];
     logic signed [11:0] ending_term_im [4];
     logic signed [11:0] starting_term_re [4];
     logic signed [11:0] starting_term_im [4];
-    logic [3:0] ending_carry;
-    logic [3:0] starting_carry;
 
     for (genvar lane = 0; lane < 4; lane++) begin : descramble
         logic signed [11:0] symbol_re;
@@ -236,8 +241,6 @@ module sfd_fi_despread (
         assign ending_term_im[lane] = word_ending[lane] ? term_im : 12'sd0;
         assign starting_term_re[lane] = word_starting[lane] ? term_re : 12'sd0;
         assign starting_term_im[lane] = word_starting[lane] ? term_im : 12'sd0;
-        assign ending_carry[lane] = word_ending[lane] & word_negate[lane];
-        assign starting_carry[lane] = word_starting[lane] & word_negate[lane];
     end
 
     // Add the lanes to the current chip sum, and start the next
@@ -251,15 +254,13 @@ module sfd_fi_despread (
     logic [4:0] chip_count;
 
     assign ending_re = accumulator_re + ending_term_re[0] + ending_term_re[1] + ending_term_re[2] + ending_term_re[3]
-                       + 12'(ending_carry[0]) + 12'(ending_carry[1]) + 12'(ending_carry[2]) + 12'(ending_carry[3]);
+                       + 12'(ending_carries);
     assign ending_im = accumulator_im + ending_term_im[0] + ending_term_im[1] + ending_term_im[2] + ending_term_im[3]
-                       + 12'(ending_carry[0]) + 12'(ending_carry[1]) + 12'(ending_carry[2]) + 12'(ending_carry[3]);
+                       + 12'(ending_carries);
     assign starting_re = starting_term_re[0] + starting_term_re[1] + starting_term_re[2] + starting_term_re[3]
-                         + 12'(starting_carry[0]) + 12'(starting_carry[1]) + 12'(starting_carry[2])
-                         + 12'(starting_carry[3]);
+                         + 12'(starting_carries);
     assign starting_im = starting_term_im[0] + starting_term_im[1] + starting_term_im[2] + starting_term_im[3]
-                         + 12'(starting_carry[0]) + 12'(starting_carry[1]) + 12'(starting_carry[2])
-                         + 12'(starting_carry[3]);
+                         + 12'(starting_carries);
     assign chip_complete = accept & word_completes;
 
     // Advance to the following word, or between fields hold the controls of a first word and a clear sum
@@ -280,6 +281,8 @@ module sfd_fi_despread (
             word_ending <= ~following_next_chip;
             word_starting <= following_next_chip;
             word_negate <= following_negate;
+            ending_carries <= ones(~following_next_chip & following_negate);
+            starting_carries <= ones(following_next_chip & following_negate);
             word_ends <= following_phase >= 4'd10;
             word_completes <= following_phase >= 4'd10;
             accumulator_re <= word_ends ? starting_re : ending_re;
@@ -290,6 +293,8 @@ module sfd_fi_despread (
             word_ending <= {4{first_offset == 2'd0}};
             word_starting <= first_starting;
             word_negate <= 4'b1111;
+            ending_carries <= (first_offset == 2'd0) ? 3'd4 : 3'd0;
+            starting_carries <= ones(first_starting);
             word_ends <= first_offset != 2'd0;
             word_completes <= 1'b0;
             accumulator_re <= 12'sd0;
