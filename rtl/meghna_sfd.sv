@@ -229,6 +229,7 @@ module meghna_sfd #(
     logic             write_valid;
     logic [2:0]       write_carrier;
     logic [7:0]       write_select;
+    logic [7:0]       write_request;
     logic [7:0]       write_address;
     logic [63:0]      write_data;
     logic [7:0][21:0] word_count;
@@ -246,6 +247,7 @@ module meghna_sfd #(
         .write_valid    (write_valid),
         .write_carrier  (write_carrier),
         .write_select   (write_select),
+        .write_request  (write_request),
         .write_address  (write_address),
         .write_data     (write_data),
         .word_count     (word_count)
@@ -596,6 +598,7 @@ module meghna_sfd #(
         .write_valid            (write_valid),
         .write_carrier          (write_carrier),
         .write_select           (write_select),
+        .write_request          (write_request),
         .cycle_count            (cycle_count),
         .locked                 (locked),
         .miss_ends_lock         (miss_ends_lock),

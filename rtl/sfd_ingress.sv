@@ -13,6 +13,7 @@ module sfd_ingress (
     output logic             write_valid,
     output logic [2:0]       write_carrier,
     output logic [7:0]       write_select,
+    output logic [7:0]       write_request,
     output logic [7:0]       write_address,
     output logic [63:0]      write_data,
     output logic [7:0][21:0] word_count
@@ -89,13 +90,16 @@ module sfd_ingress (
     end
 
     // Issue the write request of a completed word, with its carrier also decoded
+    // The decoded request is also presented in the cycle before, for logic that plans ahead of it.
+    assign write_request = complete ? 8'd1 << input_carrier : 8'd0;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             write_valid <= 1'b0;
             write_select <= 8'd0;
         end else begin
             write_valid <= complete;
-            write_select <= complete ? 8'd1 << input_carrier : 8'd0;
+            write_select <= write_request;
         end
     end
 

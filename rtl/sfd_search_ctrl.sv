@@ -16,6 +16,7 @@ module sfd_search_ctrl #(
     input  logic             write_valid,
     input  logic [2:0]       write_carrier,
     input  logic [7:0]       write_select,
+    input  logic [7:0]       write_request,
     input  logic [15:0]      cycle_count,
 
     input  logic [7:0]       locked,
@@ -385,7 +386,8 @@ module sfd_search_ctrl #(
     logic [7:0]  early_select;
     logic [7:0]  decision_select;
     logic        enabled_ahead;
-    logic        enable_ahead;
+    logic        written_ahead;
+    logic        prior_write;
     logic [21:0] count_ahead;
     logic [21:0] count_ahead_next;
 
@@ -403,9 +405,11 @@ module sfd_search_ctrl #(
         .gated_clock (early_clock)
     );
 
-    // Take the enable and the word count as they will stand in the cycle before the decision
-    // The enable follows its copy's load, and the count the word counter's own rule.
+    // Take the word count as it will stand in the cycle before the decision, and the write that steps it then
+    // The count follows the word counter's own rule, with the enable of the next cycle from its copy's load and
+    // the write of the next cycle from the ingress's request.
     assign enabled_ahead = configuration_load ? |(early_select & enable_source) : |(early_select & carrier_enable);
+    assign written_ahead = !reset && |(early_select & write_request);
 
     always_comb begin
         count_ahead_next = 22'd0;
@@ -418,8 +422,8 @@ module sfd_search_ctrl #(
 
     always_ff @(posedge early_clock) begin
         decision_select <= early_select;
-        enable_ahead <= enabled_ahead;
         count_ahead <= enabled_ahead ? count_ahead_next : 22'd0;
+        prior_write <= enabled_ahead && written_ahead;
         if (result_ahead_hit) begin
             length_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
         end else begin
@@ -431,11 +435,9 @@ module sfd_search_ctrl #(
     end
 
     // Subtract 4W in the cycle before the decision, with W as it will stand in the decision cycle
-    // The count follows the word counter's own rule again, cleared while the carrier is disabled and stepped by a write.
     // Every sum but the one with SF_LENGTH is then final up to the write of the decision cycle, so its loss
     // range is taken here for both cases of that write.
     logic        ahead_clock;
-    logic        count_written;
     logic [23:0] count_term;
     logic [23:0] prior_write_term;
     logic [23:0] length_partial;
@@ -448,9 +450,8 @@ module sfd_search_ctrl #(
     logic        fi_first_written_lost;
     logic [23:0] fi_last_partial;
 
-    assign count_written = |(decision_select & write_hit);
     assign count_term = ~{count_ahead, 2'b00};
-    assign prior_write_term = (enable_ahead && count_written) ? 24'hFFFFFC : 24'd0;
+    assign prior_write_term = prior_write ? 24'hFFFFFC : 24'd0;
 
     sfd_clock_gate ahead_clock_gate (
         .clk         (clk),
@@ -467,6 +468,7 @@ module sfd_search_ctrl #(
     logic [23:0] loading_length;
     logic        decision_moves;
     logic        decision_tracking;
+    logic        decision_write;
 
     always_comb begin
         standing_length = 24'd0;
@@ -483,6 +485,7 @@ module sfd_search_ctrl #(
         decision_length <= configuration_load ? loading_length : standing_length;
         decision_tracking <= result_tracking;
         decision_moves <= result_tracking || (result_estimate_valid && result_ahead_hit);
+        decision_write <= !reset && |(decision_select & write_request);
     end
 
     always_ff @(posedge ahead_clock) begin
@@ -509,7 +512,6 @@ module sfd_search_ctrl #(
     // A hit gives q + SF_LENGTH - N/2, a miss that keeps the lock p + SF_LENGTH, since the tracking block
     // sits at e - N/2, and a miss that ends it p + N. The sum with SF_LENGTH is also formed less the low end of
     // the loss range, so its loss test needs no full compare.
-    logic        decision_write;
     logic        decision_ends_lock;
     logic [23:0] decision_write_term;
     logic [23:0] length_offset;
@@ -521,7 +523,6 @@ module sfd_search_ctrl #(
     logic        new_fi_first_lost;
     logic [23:0] new_fi_last_offset;
 
-    assign decision_write = |(write_hit & decision_select);
     assign decision_ends_lock = |(miss_ends_lock & decision_select) && !result_hit;
 
     assign decision_write_term = decision_write ? 24'hFFFFFC : 24'd0;
