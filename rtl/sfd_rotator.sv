@@ -26,7 +26,7 @@ module sfd_rotator #(
 
     logic                  serial_valid;
     logic [NUM_LANES-1:0]  serial_select;
-    logic [2:0]            serial_segment;
+    logic [5:0]            serial_segment;
     logic [13:0]           serial_re;
     logic [13:0]           serial_im;
 
@@ -48,21 +48,18 @@ module sfd_rotator #(
     logic                  product_clock;
     logic                  rotated_clock;
 
-    // R(x c) for the coefficient c of a column (0: cr of |b| = 1, 1: ci of |b| = 1, 2: cr of |b| = 2,
+    // Rows of x c for the coefficient c of a column (0: cr of |b| = 1, 1: ci of |b| = 1, 2: cr of |b| = 2,
     // 3: ci of |b| = 2) in segment m. Each coefficient is written in signed digits, so that the product
     // is a sum of at most four shifted copies of x. A negative digit enters as the ones' complement of
     // its copy, and the missing +1 is added to the rounding constant 128.
-    function automatic logic [15:0] rounded_product(input logic [13:0] x,
-                                                    input logic [1:0] column,
-                                                    input logic [2:0] m);
-        logic signed [23:0] value;
+    function automatic logic [119:0] coefficient_rows(input logic signed [23:0] value,
+                                                      input logic [1:0] column,
+                                                      input logic [2:0] m);
         logic signed [23:0] row0;
         logic signed [23:0] row1;
         logic signed [23:0] row2;
         logic signed [23:0] row3;
         logic signed [23:0] constant;
-        logic signed [23:0] total;
-        value = 24'($signed(x));
         row0 = '0;
         row1 = '0;
         row2 = '0;
@@ -233,7 +230,21 @@ module sfd_rotator #(
                 constant = '0;
             end
         endcase
-        total = row0 + row1 + row2 + row3 + constant;
+        return {row0, row1, row2, row3, constant};
+    endfunction
+
+    // R(x c) in the segment that the one-hot select names
+    // The select is a register, so each segment's rows need no decode and the flow can copy it for fan-out.
+    function automatic logic [15:0] rounded_product(input logic [13:0] x,
+                                                    input logic [1:0] column,
+                                                    input logic [5:0] segment_select);
+        logic [119:0] rows;
+        logic [23:0]  total;
+        rows = '0;
+        for (int m = 0; m < 6; m++) begin
+            rows = rows | ({120{segment_select[m]}} & coefficient_rows(24'($signed(x)), column, 3'(m)));
+        end
+        total = rows[119:96] + rows[95:72] + rows[71:48] + rows[47:24] + rows[23:0];
         return total[23:8];
     endfunction
 
@@ -273,7 +284,7 @@ module sfd_rotator #(
 
     always_ff @(posedge serial_clock) begin
         serial_select <= holding_take;
-        serial_segment <= segment;
+        serial_segment <= 6'd1 << segment;
         serial_re <= holding_re[pointer];
         serial_im <= holding_im[pointer];
     end
@@ -288,7 +299,7 @@ module sfd_rotator #(
 
     always_ff @(posedge product_clock) begin
         product_select <= serial_select;
-        product_load <= serial_segment == 3'd0;
+        product_load <= serial_segment[0];
         direct_re <= serial_re;
         direct_im <= serial_im;
         first_rr <= rounded_product(serial_re, 2'd0, serial_segment);
