@@ -12,6 +12,8 @@ module sfd_ingress (
     input  logic [7:0]       carrier_enable,
     output logic             write_valid,
     output logic [2:0]       write_carrier,
+    output logic [7:0]       write_select,
+    output logic [7:0]       write_request,
     output logic [7:0]       write_address,
     output logic [63:0]      write_data,
     output logic [7:0][21:0] word_count
@@ -87,12 +89,17 @@ module sfd_ingress (
         end
     end
 
-    // Issue the write request of a completed word
+    // Issue the write request of a completed word, with its carrier also decoded
+    // The decoded request is also presented in the cycle before, for logic that plans ahead of it.
+    assign write_request = complete ? 8'd1 << input_carrier : 8'd0;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             write_valid <= 1'b0;
+            write_select <= 8'd0;
         end else begin
             write_valid <= complete;
+            write_select <= write_request;
         end
     end
 

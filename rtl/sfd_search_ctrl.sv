@@ -7,19 +7,25 @@ module sfd_search_ctrl #(
     input  logic             reset,
     input  logic             scan_enable,
 
-    input  logic [7:0]       carrier_enable,
+    input  logic             configuration_load,
+    input  logic [7:0]       enable_source,
+    input  logic [7:0][23:0] length_source,
     input  logic [7:0][7:0]  sosf_index,
     input  logic [7:0][23:0] superframe_length,
     input  logic [7:0][21:0] word_count,
     input  logic             write_valid,
     input  logic [2:0]       write_carrier,
+    input  logic [7:0]       write_select,
+    input  logic [7:0]       write_request,
     input  logic [15:0]      cycle_count,
 
     input  logic [7:0]       locked,
     input  logic [7:0]       miss_ends_lock,
     output logic [7:0]       tracking_lost,
 
+    input  logic             result_early,
     input  logic             result_ahead,
+    input  logic             result_ahead_hit,
     input  logic [3:0]       result_best_lane,
     input  logic             result_valid,
     input  logic             result_hit,
@@ -29,11 +35,13 @@ module sfd_search_ctrl #(
     input  logic [2:0]       result_carrier,
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
+    input  logic             result_estimate_valid,
     input  logic [23:0]      detected_position,
     input  logic             decision_lock,
     input  logic             decision_track_hit,
     input  logic             decision_track_miss,
     input  logic             decision_credit_return,
+    output logic [23:0]      decision_length,
 
     input  logic             fi_result_valid,
     input  logic [2:0]       fi_carrier,
@@ -58,7 +66,7 @@ module sfd_search_ctrl #(
     output logic             stream_fi,
 
     output logic             start_block,
-    output logic [7:0]       start_select,
+    output logic [7:0]       start_choice,
     output logic [2:0]       job_carrier,
     output logic [23:0]      job_position,
     output logic             job_tracking,
@@ -143,22 +151,39 @@ module sfd_search_ctrl #(
         return half_sum ^ {carry_generate[30:0], 1'b0};
     endfunction
 
-    // Decode writes of this cycle
-    for (genvar c = 0; c < 8; c++) begin : write_decode
-        assign write_hit[c] = write_valid && write_carrier == 3'(c);
+    // Keep an own copy of the carrier enables beside the start logic
+    // It loads from the same source in the same cycles as the core's configuration copy, so both hold the same
+    // value in every cycle.
+    logic       enable_clock;
+    logic [7:0] carrier_enable;
+
+    sfd_clock_gate enable_clock_gate (
+        .clk         (clk),
+        .enable      (configuration_load),
+        .test_enable (scan_enable),
+        .gated_clock (enable_clock)
+    );
+
+    always_ff @(posedge enable_clock) begin
+        carrier_enable <= enable_source;
     end
 
+    // Take the writes of this cycle, decoded by the ingress
+    assign write_hit = write_select;
+
     // Evaluate the start conditions of each carrier's next block
+    // In the cycle after a start the offset of the started carrier is stale, so the loss tests skip it. The start
+    // tests need no such mask, because the read stream is busy in that cycle and no job can start.
     for (genvar c = 0; c < 8; c++) begin : block_state
-        assign block_complete[c] = block_offset[c][23] && !advance[c];
+        assign block_complete[c] = block_offset[c][23] && !offset_lost[c];
         assign block_lost[c] = offset_lost[c] && !advance[c];
 
         assign acquire[c] = carrier_enable[c] && !locked[c];
         assign trackable[c] = carrier_enable[c] && locked[c] && !tracking_in_flight[c];
         assign jump[c] = acquire[c] && block_lost[c];
         assign tracking_lost[c] = trackable[c] && block_lost[c];
-        assign track_ready[c] = trackable[c] && block_complete[c] && !block_lost[c];
-        assign acquire_ready[c] = acquire[c] && block_complete[c] && !block_lost[c];
+        assign track_ready[c] = trackable[c] && block_complete[c];
+        assign acquire_ready[c] = acquire[c] && block_complete[c];
     end
 
     // Evaluate the pending FI job, whose offsets are q + 270 - 4W and q + 719 - 4W
@@ -229,7 +254,7 @@ module sfd_search_ctrl #(
     assign start_any = start_block || start_fi;
 
     assign block_choice = (slot_open && (|track_ready)) ? track_choice : acquire_choice;
-    assign start_select = block_choice & {8{start_block}};
+    assign start_choice = block_choice;
 
     always_comb begin
         block_carrier = 3'd0;
@@ -318,69 +343,22 @@ module sfd_search_ctrl #(
         end
     end
 
-    // Form the position terms of a decision in the cycle before it
-    // Each base holds p + k or p plus the constants of its case, so the decision cycle adds only SF_LENGTH,
-    // -4W and the write of the cycle. The best lane stands before the hit is known and is used only on a hit.
-    logic        base_clock;
-    logic [23:0] hit_base;
-    logic [23:0] keep_base;
-    logic [23:0] end_base;
-    logic [23:0] fi_first_base;
-    logic [23:0] fi_last_base;
-    logic [23:0] ahead_position;
-    logic [7:0]  decision_select;
-    logic [21:0] decision_count;
+    // Loss ranges of a block offset, also after the write of the cycle
+    function automatic logic block_lost_at(input logic [23:0] offset);
+        return offset >= LOST_LOW && offset <= LOST_HIGH;
+    endfunction
 
-    assign ahead_position = result_position + 24'(result_best_lane);
+    function automatic logic written_block_lost_at(input logic [23:0] offset);
+        return offset >= LOST_LOW + 24'd4 && offset <= LOST_HIGH + 24'd4;
+    endfunction
 
-    sfd_clock_gate base_clock_gate (
-        .clk         (clk),
-        .enable      (result_ahead),
-        .test_enable (scan_enable),
-        .gated_clock (base_clock)
-    );
+    function automatic logic field_lost_at(input logic [21:0] word_offset);
+        return word_offset >= FIELD_LOST_LOW && word_offset <= FIELD_LOST_HIGH;
+    endfunction
 
-    always_ff @(posedge base_clock) begin
-        hit_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
-        keep_base <= result_position + BLOCK_SPAN + 24'd1;
-        end_base <= result_position + LANE_STEP + BLOCK_SPAN + 24'd1;
-        fi_first_base <= ahead_position + FIELD_FIRST + 24'd1;
-        fi_last_base <= ahead_position + FIELD_LAST + 24'd1;
-    end
-
-    // Decode the deciding carrier, and take its word count as it will stand in the decision cycle
-    // The count follows the word counter's own rule, cleared while the carrier is disabled and stepped by a write.
-    always_ff @(posedge base_clock) begin
-        decision_select <= 8'd1 << result_carrier;
-        if (carrier_enable[result_carrier]) begin
-            decision_count <= word_count[result_carrier] + 22'(write_hit[result_carrier]);
-        end else begin
-            decision_count <= 22'd0;
-        end
-    end
-
-    // Form the carrier's new offset at a block decision, and the offsets of a new FI job
-    // A hit gives q + SF_LENGTH - N/2, a miss that keeps the lock p + SF_LENGTH, since the tracking block
-    // sits at e - N/2, and a miss that ends it p + N. The last case has its own adder, so the miss limit
-    // selects between two finished sums.
-    logic        decision_write;
-    logic [23:0] decision_length;
-    logic        decision_ends_lock;
-    logic [23:0] decision_offset;
-    logic [23:0] new_fi_first_offset;
-    logic [23:0] new_fi_last_offset;
-
-    assign decision_write = |(write_hit & decision_select);
-    assign decision_ends_lock = |(miss_ends_lock & decision_select);
-
-    always_comb begin
-        decision_length = 24'd0;
-        for (int c = 0; c < 8; c++) begin
-            if (decision_select[c]) begin
-                decision_length = decision_length | superframe_length[c];
-            end
-        end
-    end
+    function automatic logic written_field_lost_at(input logic [21:0] word_offset);
+        return word_offset >= FIELD_LOST_LOW + 22'd1 && word_offset <= FIELD_LOST_HIGH + 22'd1;
+    endfunction
 
     function automatic logic [47:0] carry_save(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
         logic [23:0] sum;
@@ -390,60 +368,181 @@ module sfd_search_ctrl #(
         return {carry, sum};
     endfunction
 
-    always_comb begin
-        logic [23:0] count_term;
-        logic [23:0] write_term;
-        logic [23:0] length_base;
-        logic [47:0] length_1;
-        logic [47:0] length_2;
-        logic [47:0] short_1;
-        logic [47:0] first_1;
-        logic [47:0] last_1;
-        logic [23:0] short_offset;
-        logic [23:0] length_offset;
+    function automatic logic [23:0] sum_of_three(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+        logic [47:0] terms;
+        terms = carry_save(first, second, third);
+        return 24'(fast_sum(32'(terms[23:0]), 32'(terms[47:24])));
+    endfunction
 
-        count_term = ~{decision_count, 2'b00};
-        write_term = decision_write ? 24'hFFFFFC : 24'd0;
-        length_base = result_hit ? hit_base : keep_base;
+    // Form the position terms of a decision two cycles before it
+    // Each base holds q or p plus the constants of its case, with 1 added for the count term below. The power
+    // detector's best lane and hit stand from then on.
+    logic        early_clock;
+    logic [23:0] length_base;
+    logic [23:0] end_base;
+    logic [23:0] fi_first_base;
+    logic [23:0] fi_last_base;
+    logic [23:0] ahead_position;
+    logic [7:0]  early_select;
+    logic [7:0]  decision_select;
+    logic        enabled_ahead;
+    logic        written_ahead;
+    logic        prior_write;
+    logic [21:0] count_ahead;
+    logic [21:0] count_ahead_next;
 
-        length_1 = carry_save(length_base, decision_length, count_term);
-        length_2 = carry_save(length_1[23:0], length_1[47:24], write_term);
-        length_offset = 24'(fast_sum(32'(length_2[23:0]), 32'(length_2[47:24])));
+    assign ahead_position = result_position + 24'(result_best_lane);
 
-        short_1 = carry_save(end_base, count_term, write_term);
-        short_offset = 24'(fast_sum(32'(short_1[23:0]), 32'(short_1[47:24])));
-
-        first_1 = carry_save(fi_first_base, count_term, write_term);
-        new_fi_first_offset = 24'(fast_sum(32'(first_1[23:0]), 32'(first_1[47:24])));
-
-        last_1 = carry_save(fi_last_base, count_term, write_term);
-        new_fi_last_offset = 24'(fast_sum(32'(last_1[23:0]), 32'(last_1[47:24])));
-
-        decision_offset = (!result_hit && decision_ends_lock) ? short_offset : length_offset;
+    // Decode the deciding carrier in every cycle, since it stands from the block's last word on
+    always_ff @(posedge clk) begin
+        early_select <= 8'd1 << result_carrier;
     end
 
-    // Step the offset of the carrier that started an acquisition block, with and without a write
-    // At most one carrier advances in a cycle, so it shares the two adders, and the write only selects.
-    logic [23:0] advanced_offset;
-    logic        advanced_write;
-    logic [23:0] advanced_step;
-    logic [23:0] advanced_plain;
-    logic [23:0] advanced_written;
+    sfd_clock_gate early_clock_gate (
+        .clk         (clk),
+        .enable      (result_early),
+        .test_enable (scan_enable),
+        .gated_clock (early_clock)
+    );
+
+    // Take the word count as it will stand in the cycle before the decision, and the write that steps it then
+    // The count follows the word counter's own rule, with the enable of the next cycle from its copy's load and
+    // the write of the next cycle from the ingress's request.
+    assign enabled_ahead = configuration_load ? |(early_select & enable_source) : |(early_select & carrier_enable);
+    assign written_ahead = !reset && |(early_select & write_request);
 
     always_comb begin
-        advanced_offset = 24'd0;
-        advanced_write = 1'b0;
+        count_ahead_next = 22'd0;
         for (int c = 0; c < 8; c++) begin
-            if (advance[c]) begin
-                advanced_offset = advanced_offset | block_offset[c];
-                advanced_write = advanced_write | write_hit[c];
+            if (early_select[c] && carrier_enable[c]) begin
+                count_ahead_next = word_count[c] + 22'(write_hit[c]);
             end
         end
     end
 
-    assign advanced_plain = advanced_offset + LANE_STEP;
-    assign advanced_written = advanced_offset + LANE_STEP - 24'd4;
-    assign advanced_step = advanced_write ? advanced_written : advanced_plain;
+    always_ff @(posedge early_clock) begin
+        decision_select <= early_select;
+        count_ahead <= enabled_ahead ? count_ahead_next : 22'd0;
+        prior_write <= enabled_ahead && written_ahead;
+        if (result_ahead_hit) begin
+            length_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
+        end else begin
+            length_base <= result_position + BLOCK_SPAN + 24'd1;
+        end
+        end_base <= result_position + LANE_STEP + BLOCK_SPAN + 24'd1;
+        fi_first_base <= ahead_position + FIELD_FIRST + 24'd1;
+        fi_last_base <= ahead_position + FIELD_LAST + 24'd1;
+    end
+
+    // Subtract 4W in the cycle before the decision, with W as it will stand in the decision cycle
+    // Every sum but the one with SF_LENGTH is then final up to the write of the decision cycle, so its loss
+    // range is taken here for both cases of that write.
+    logic        ahead_clock;
+    logic [23:0] count_term;
+    logic [23:0] prior_write_term;
+    logic [23:0] length_partial;
+    logic [23:0] length_bias_partial;
+    logic [23:0] short_partial;
+    logic        short_lost;
+    logic        short_written_lost;
+    logic [23:0] fi_first_partial;
+    logic        fi_first_partial_lost;
+    logic        fi_first_written_lost;
+    logic [23:0] fi_last_partial;
+
+    assign count_term = ~{count_ahead, 2'b00};
+    assign prior_write_term = prior_write ? 24'hFFFFFC : 24'd0;
+
+    sfd_clock_gate ahead_clock_gate (
+        .clk         (clk),
+        .enable      (result_ahead),
+        .test_enable (scan_enable),
+        .gated_clock (ahead_clock)
+    );
+
+    // Take the SF_LENGTH and the kind of the decision in the cycle before it
+    // The configuration copy loads its source at the end of a cycle with configuration_load, so the source
+    // gives the value that stands in the decision cycle then. A decision that applies moves the carrier's
+    // offset unless it is an acquisition block without a hit or without a valid estimate.
+    logic [23:0] standing_length;
+    logic [23:0] loading_length;
+    logic        decision_moves;
+    logic        decision_tracking;
+    logic        decision_write;
+
+    always_comb begin
+        standing_length = 24'd0;
+        loading_length = 24'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (decision_select[c]) begin
+                standing_length = standing_length | superframe_length[c];
+                loading_length = loading_length | length_source[c];
+            end
+        end
+    end
+
+    always_ff @(posedge ahead_clock) begin
+        decision_length <= configuration_load ? loading_length : standing_length;
+        decision_tracking <= result_tracking;
+        decision_moves <= result_tracking || (result_estimate_valid && result_ahead_hit);
+        decision_write <= !reset && |(decision_select & write_request);
+    end
+
+    always_ff @(posedge ahead_clock) begin
+        logic [47:0] length_terms;
+        logic [23:0] short_sum;
+        logic [23:0] fi_first_sum;
+
+        length_terms = carry_save(length_base, count_term, prior_write_term);
+        short_sum = sum_of_three(end_base, count_term, prior_write_term);
+        fi_first_sum = sum_of_three(fi_first_base, count_term, prior_write_term);
+
+        length_partial <= 24'(fast_sum(32'(length_terms[23:0]), 32'(length_terms[47:24])));
+        length_bias_partial <= sum_of_three(length_terms[23:0], length_terms[47:24], -LOST_LOW);
+        short_partial <= short_sum;
+        short_lost <= block_lost_at(short_sum);
+        short_written_lost <= written_block_lost_at(short_sum);
+        fi_first_partial <= fi_first_sum;
+        fi_first_partial_lost <= field_lost_at(fi_first_sum[23:2]);
+        fi_first_written_lost <= written_field_lost_at(fi_first_sum[23:2]);
+        fi_last_partial <= sum_of_three(fi_last_base, count_term, prior_write_term);
+    end
+
+    // Form the carrier's new offset at a block decision, and the offsets of a new FI job
+    // A hit gives q + SF_LENGTH - N/2, a miss that keeps the lock p + SF_LENGTH, since the tracking block
+    // sits at e - N/2, and a miss that ends it p + N. The sum with SF_LENGTH is also formed less the low end of
+    // the loss range, so its loss test needs no full compare.
+    logic        decision_ends_lock;
+    logic [23:0] decision_write_term;
+    logic [23:0] length_offset;
+    logic [23:0] length_bias;
+    logic        length_lost;
+    logic [23:0] decision_offset;
+    logic        decision_lost;
+    logic [23:0] new_fi_first_offset;
+    logic        new_fi_first_lost;
+    logic [23:0] new_fi_last_offset;
+
+    assign decision_ends_lock = |(miss_ends_lock & decision_select) && !result_hit;
+
+    assign decision_write_term = decision_write ? 24'hFFFFFC : 24'd0;
+    assign length_offset = sum_of_three(length_partial, decision_length, decision_write_term);
+    assign length_bias = sum_of_three(length_bias_partial, decision_length, decision_write_term);
+    assign length_lost = length_bias <= LOST_HIGH - LOST_LOW;
+
+    always_comb begin
+        if (decision_ends_lock) begin
+            decision_offset = decision_write ? short_partial - 24'd4 : short_partial;
+            decision_lost = decision_write ? short_written_lost : short_lost;
+        end else begin
+            decision_offset = length_offset;
+            decision_lost = length_lost;
+        end
+    end
+
+    assign new_fi_first_offset = decision_write ? fi_first_partial - 24'd4 : fi_first_partial;
+    assign new_fi_first_lost = decision_write ? fi_first_written_lost : fi_first_partial_lost;
+    assign new_fi_last_offset = decision_write ? fi_last_partial - 24'd4 : fi_last_partial;
 
     // Update each carrier's block offset
     logic fi_create;
@@ -459,43 +558,52 @@ module sfd_search_ctrl #(
         logic [23:0] lost_step;
         logic [23:0] written_step;
 
-        assign decided = decision_select[c] && (fi_create || decision_track_miss);
+        assign decided = result_valid && decision_select[c] && decision_moves && carrier_enable[c]
+                         && (decision_tracking ? locked[c] : !locked[c]);
 
         // Step a lost tracking block by N if it ends the lock, by SF_LENGTH if not
-        // Both sums are formed, so the miss limit only selects one.
+        // Both sums are formed, so the miss limit only selects one. The step by N also advances an
+        // acquisition block in the cycle after its start.
         assign write_term = write_hit[c] ? 24'hFFFFFC : 24'd0;
         assign length_terms = carry_save(block_offset[c], superframe_length[c], write_term);
         assign length_step = 24'(fast_sum(32'(length_terms[23:0]), 32'(length_terms[47:24])));
-        assign short_step = write_hit[c] ? block_offset[c] + LANE_STEP - 24'd4 : block_offset[c] + LANE_STEP;
+        assign short_step = block_offset[c] + (write_hit[c] ? LANE_STEP - 24'd4 : LANE_STEP);
         assign lost_step = miss_ends_lock[c] ? short_step : length_step;
 
         // Step the offset of a written carrier
         assign written_step = block_offset[c] - 24'd4;
 
+        // Choose the new offset, with the decision last because it comes last
+        logic        cleared;
+        logic [23:0] kept_offset;
         logic [23:0] next_offset;
+        logic        next_lost;
+
+        assign cleared = reset || !carrier_enable[c];
 
         always_comb begin
-            if (reset || !carrier_enable[c]) begin
-                next_offset = BLOCK_SPAN;
-            end else if (decided) begin
-                next_offset = decision_offset;
+            if (cleared) begin
+                kept_offset = BLOCK_SPAN;
             end else if (jump[c]) begin
-                next_offset = write_hit[c] ? 24'hFFFFFB : 24'hFFFFFF;
+                kept_offset = write_hit[c] ? 24'hFFFFFB : 24'hFFFFFF;
             end else if (tracking_lost[c]) begin
-                next_offset = lost_step;
+                kept_offset = lost_step;
             end else if (advance[c]) begin
-                next_offset = advanced_step;
+                kept_offset = short_step;
             end else if (write_hit[c]) begin
-                next_offset = written_step;
+                kept_offset = written_step;
             end else begin
-                next_offset = block_offset[c];
+                kept_offset = block_offset[c];
             end
         end
+
+        assign next_offset = (decided && !cleared) ? decision_offset : kept_offset;
+        assign next_lost = (decided && !cleared) ? decision_lost : block_lost_at(kept_offset);
 
         // Register the loss range of the new offset with it
         always_ff @(posedge clk) begin
             block_offset[c] <= next_offset;
-            offset_lost[c] <= next_offset >= LOST_LOW && next_offset <= LOST_HIGH;
+            offset_lost[c] <= next_lost;
         end
 
         // Hold the acquisition step for one cycle after a start
@@ -520,7 +628,8 @@ module sfd_search_ctrl #(
     end
 
     // Count skipped offsets
-    // The jumps of a cycle and the count are reduced to two carry-save vectors, so one adder closes the count.
+    // The count is kept as a sum word and a carry word, so the jumps of a cycle only pass carry-save adders, and
+    // one adder forms the count for the status register.
     function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second, input logic [31:0] third);
         logic [31:0] sum;
         logic [31:0] carry;
@@ -529,53 +638,74 @@ module sfd_search_ctrl #(
         return {carry, sum};
     endfunction
 
-    logic [31:0] skipped_next;
+    logic [31:0] skipped_sum;
+    logic [31:0] skipped_carry;
+    logic [63:0] skipped_next;
 
     always_comb begin
-        logic [8:0][31:0] operand;
-        logic [5:0][31:0] level_1;
-        logic [3:0][31:0] level_2;
-        logic [2:0][31:0] level_3;
-        logic [1:0][31:0] level_4;
+        logic [9:0][31:0] operand;
+        logic [6:0][31:0] level_1;
+        logic [4:0][31:0] level_2;
+        logic [3:0][31:0] level_3;
+        logic [2:0][31:0] level_4;
 
         for (int c = 0; c < 8; c++) begin
             operand[c] = jump[c] ? {8'd0, ~block_offset[c]} : 32'd0;
         end
-        operand[8] = skipped_count;
+        operand[8] = skipped_sum;
+        operand[9] = skipped_carry;
         level_1[1:0] = compress(operand[0], operand[1], operand[2]);
         level_1[3:2] = compress(operand[3], operand[4], operand[5]);
         level_1[5:4] = compress(operand[6], operand[7], operand[8]);
+        level_1[6] = operand[9];
         level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
         level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
+        level_2[4] = level_1[6];
         level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
-        level_3[2] = level_2[3];
-        level_4 = compress(level_3[0], level_3[1], level_3[2]);
-        skipped_next = fast_sum(level_4[0], level_4[1]);
+        level_3[3:2] = {level_2[4], level_2[3]};
+        level_4[1:0] = compress(level_3[0], level_3[1], level_3[2]);
+        level_4[2] = level_3[3];
+        skipped_next = compress(level_4[0], level_4[1], level_4[2]);
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            skipped_count <= 32'd0;
+            skipped_sum <= 32'd0;
+            skipped_carry <= 32'd0;
         end else begin
-            skipped_count <= skipped_next;
+            skipped_sum <= skipped_next[31:0];
+            skipped_carry <= skipped_next[63:32];
         end
     end
 
+    assign skipped_count = fast_sum(skipped_sum, skipped_carry);
+
     // Count block starts
-    // The toggle mask depends on the count alone, so the late start signal only gates the last gate of each bit.
-    logic [31:0] blocks_toggle;
+    // The next count is formed from the count alone, so the late start signal only enables its clock. It is
+    // stale in the cycle after a start, when the busy read stream keeps any block from starting.
+    logic        blocks_clock;
+    logic [31:0] blocks_following;
 
-    assign blocks_toggle[0] = 1'b1;
+    sfd_clock_gate blocks_clock_gate (
+        .clk         (clk),
+        .enable      (reset || start_block),
+        .test_enable (scan_enable),
+        .gated_clock (blocks_clock)
+    );
 
-    for (genvar i = 1; i < 32; i++) begin : blocks_carry
-        assign blocks_toggle[i] = &blocks_count[i - 1:0];
+    always_ff @(posedge blocks_clock) begin
+        if (reset) begin
+            blocks_count <= 32'd0;
+        end else begin
+            blocks_count <= blocks_following;
+        end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            blocks_count <= 32'd0;
+            blocks_following <= 32'd1;
         end else begin
-            blocks_count <= blocks_count ^ (blocks_toggle & {32{start_block}});
+            blocks_following <= blocks_count + 32'd1;
         end
     end
 
@@ -631,21 +761,18 @@ module sfd_search_ctrl #(
     end
 
     // Step both FI offsets and register the loss range of the first
-    logic [23:0] fi_first_next;
+    logic [23:0] fi_first_kept;
 
-    always_comb begin
-        if (fi_create) begin
-            fi_first_next = new_fi_first_offset;
-        end else if (write_hit[fi_pending_carrier]) begin
-            fi_first_next = fi_first_offset - 24'd4;
-        end else begin
-            fi_first_next = fi_first_offset;
-        end
-    end
+    assign fi_first_kept = write_hit[fi_pending_carrier] ? fi_first_offset - 24'd4 : fi_first_offset;
 
     always_ff @(posedge clk) begin
-        fi_first_offset <= fi_first_next;
-        fi_first_lost <= fi_first_next[23:2] >= FIELD_LOST_LOW && fi_first_next[23:2] <= FIELD_LOST_HIGH;
+        if (fi_create) begin
+            fi_first_offset <= new_fi_first_offset;
+            fi_first_lost <= new_fi_first_lost;
+        end else begin
+            fi_first_offset <= fi_first_kept;
+            fi_first_lost <= field_lost_at(fi_first_kept[23:2]);
+        end
         if (fi_create) begin
             fi_last_offset <= new_fi_last_offset;
         end else if (write_hit[fi_pending_carrier]) begin
@@ -683,18 +810,20 @@ module sfd_search_ctrl #(
     // The first word of a block at p is p / 4, and p = u - (N + 268) + 4W.
     logic [7:0][7:0] first_address;
 
+    logic [7:0][6:0] block_length;
+
     for (genvar c = 0; c < 8; c++) begin : address
         logic [9:0] first_symbol;
 
         assign first_symbol = block_offset[c][9:0] - BLOCK_SPAN[9:0];
         assign first_address[c] = first_symbol[9:2] + word_count[c][7:0];
+        assign block_length[c] = 7'((10'(first_symbol[1:0]) + 10'(BLOCK_SPAN)) >> 2) + 7'd1;
     end
 
     // Select the first word and length of the starting job
     logic [23:0] chosen_offset;
     logic [21:0] chosen_count;
     logic [7:0]  block_address;
-    logic [1:0]  block_phase;
     logic [6:0]  block_words;
     logic [9:0]  field_start;
     logic [6:0]  field_words;
@@ -706,17 +835,16 @@ module sfd_search_ctrl #(
         chosen_offset = 24'd0;
         chosen_count = 22'd0;
         block_address = 8'd0;
+        block_words = 7'd0;
         for (int c = 0; c < 8; c++) begin
             if (block_choice[c]) begin
                 chosen_offset = chosen_offset | block_offset[c];
                 chosen_count = chosen_count | word_count[c];
                 block_address = block_address | first_address[c];
+                block_words = block_words | block_length[c];
             end
         end
     end
-
-    assign block_phase = chosen_offset[1:0] - BLOCK_SPAN[1:0];
-    assign block_words = 7'((10'(block_phase) + 10'(BLOCK_SPAN)) >> 2) + 7'd1;
     assign field_start = fi_pending_position[9:0] + 10'(FIELD_FIRST);
     assign field_words = 7'((10'(field_start[1:0]) + 10'(FIELD_LAST - FIELD_FIRST)) >> 2) + 7'd1;
 
@@ -809,15 +937,20 @@ module sfd_search_ctrl #(
         .gated_clock (descriptor_clock)
     );
 
+    // Every carrier's SOSF index is taken at the start, and the job's carrier selects one after it, because the
+    // carrier is known late in the start cycle.
+    logic [7:0][7:0] start_sosf_index;
+
     always_ff @(posedge descriptor_clock) begin
         job_carrier <= start_carrier;
         job_tracking <= start_track;
-        job_sosf_index <= sosf_index[start_carrier];
+        start_sosf_index <= sosf_index;
         start_offset <= start_fi ? fi_pending_position : chosen_offset;
         start_count <= start_fi ? 22'd0 : chosen_count;
         start_was_block <= !start_fi;
     end
 
+    assign job_sosf_index = start_sosf_index[job_carrier];
     assign job_position = start_offset + {start_count, 2'b00} - (start_was_block ? BLOCK_SPAN : 24'd0);
 
     sfd_clock_gate reference_clock_gate (
