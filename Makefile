@@ -37,7 +37,7 @@ endef
 .PHONY: stage-floorplan stage-scan stage-pdn stage-place stage-clone
 
 # Synthesis
-ORFS_DIR = $(CURDIR)/$(BUILD_DIR)/synth/orfs
+ORFS_DIR = $(abspath $(BUILD_DIR))/synth/orfs
 ORFS_RESULTS = $(ORFS_DIR)/results/ihp-sg13g2/meghna_sfd/base
 synth:
 	$(call stage,synth,$(RTL) $(SDC) flow/config.mk,$(BUILD_DIR)/synth/synth.odb, \
@@ -138,6 +138,43 @@ scan-shift-fault: stage-final
 	@grep -q "FAIL.*wrong bits on chain 3$$" $(BUILD_DIR)/scan_shift/fault.log || \
 	    { echo "scan-shift-fault: FAILED, the simulation did not reject chain 3 alone"; exit 1; }
 	@echo "scan-shift-fault: PASS, the simulation rejects the tied scan enable"
+
+.PHONY: four-state four-state-fault netlist-latency netlist-latency-fault
+# Four-state reset simulation of the final netlist
+four-state: stage-final
+	$(PYTHON) scripts/four_state.py $(BUILD_DIR)/final/meghna_sfd.v --work $(BUILD_DIR)/four-state
+
+# The simulation must fail on a netlist whose bvalid flop never leaves its power-up state
+four-state-fault: stage-final
+	@mkdir -p $(BUILD_DIR)/four-state-fault
+	$(PYTHON) tests/faults/netlist_fault.py hold $(BUILD_DIR)/final/meghna_sfd.v $(BUILD_DIR)/four-state-fault/held.v
+	@if $(PYTHON) scripts/four_state.py $(BUILD_DIR)/four-state-fault/held.v --work $(BUILD_DIR)/four-state-fault/work \
+	        > $(BUILD_DIR)/four-state-fault/held.log 2>&1; then \
+	    cat $(BUILD_DIR)/four-state-fault/held.log; echo "four-state-fault: FAILED, the held flop passed"; exit 1; \
+	fi
+	@tail -1 $(BUILD_DIR)/four-state-fault/held.log
+	@grep -q "FAIL.*first UNKNOWN s_axil_bvalid" $(BUILD_DIR)/four-state-fault/held.log || \
+	    { echo "four-state-fault: FAILED, the first unknown output is not s_axil_bvalid"; exit 1; }
+	@echo "four-state-fault: PASS, the simulation rejects the held bvalid flop"
+
+# Detection latency of the final netlist against the RTL, half of the hand-off's latency and fanout report
+netlist-latency: stage-final
+	$(PYTHON) scripts/netlist_latency.py $(BUILD_DIR)/final/meghna_sfd.v --out $(BUILD_DIR)/final/latency.rpt \
+	    --work $(BUILD_DIR)/netlist-latency --threads $(THREADS)
+
+# The latency check must fail on a netlist without the report arrival register
+netlist-latency-fault: stage-final
+	@mkdir -p $(BUILD_DIR)/netlist-latency-fault
+	$(PYTHON) tests/faults/netlist_fault.py bypass $(BUILD_DIR)/final/meghna_sfd.v $(BUILD_DIR)/netlist-latency-fault/bypassed.v
+	@if $(PYTHON) scripts/netlist_latency.py $(BUILD_DIR)/netlist-latency-fault/bypassed.v --tests fi_values \
+	        --out $(BUILD_DIR)/netlist-latency-fault/latency.rpt --work $(BUILD_DIR)/netlist-latency-fault/work \
+	        --threads $(THREADS) > $(BUILD_DIR)/netlist-latency-fault/bypassed.log 2>&1; then \
+	    cat $(BUILD_DIR)/netlist-latency-fault/bypassed.log; echo "netlist-latency-fault: FAILED, the bypassed register passed"; exit 1; \
+	fi
+	@tail -1 $(BUILD_DIR)/netlist-latency-fault/bypassed.log
+	@grep -q "FAIL, fi_values BENCH FAIL" $(BUILD_DIR)/netlist-latency-fault/bypassed.log || \
+	    { echo "netlist-latency-fault: FAILED, the netlist run did not fail"; exit 1; }
+	@echo "netlist-latency-fault: PASS, the check rejects the bypassed register"
 
 # Register fanout, utilization and clock trees of the final database
 .PHONY: fanout-report clock-report fanout-report-fault clock-report-fault

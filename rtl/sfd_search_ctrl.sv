@@ -765,15 +765,22 @@ module sfd_search_ctrl #(
 
     assign fi_first_kept = write_hit[fi_pending_carrier] ? fi_first_offset - 24'd4 : fi_first_offset;
 
+    // The offsets and the carrier are reset, although no output uses them without a pending job, so that a
+    // four-state simulation of the netlist carries no unknown into the loss flags.
     always_ff @(posedge clk) begin
-        if (fi_create) begin
+        if (reset) begin
+            fi_first_offset <= '0;
+            fi_first_lost <= 1'b0;
+        end else if (fi_create) begin
             fi_first_offset <= new_fi_first_offset;
             fi_first_lost <= new_fi_first_lost;
         end else begin
             fi_first_offset <= fi_first_kept;
             fi_first_lost <= field_lost_at(fi_first_kept[23:2]);
         end
-        if (fi_create) begin
+        if (reset) begin
+            fi_last_offset <= '0;
+        end else if (fi_create) begin
             fi_last_offset <= new_fi_last_offset;
         end else if (write_hit[fi_pending_carrier]) begin
             fi_last_offset <= fi_last_offset - 24'd4;
@@ -782,13 +789,13 @@ module sfd_search_ctrl #(
 
     sfd_clock_gate fi_clock_gate (
         .clk         (clk),
-        .enable      (fi_create),
+        .enable      (fi_create || reset),
         .test_enable (scan_enable),
         .gated_clock (fi_clock)
     );
 
     always_ff @(posedge fi_clock) begin
-        fi_pending_carrier <= result_carrier;
+        fi_pending_carrier <= reset ? 3'd0 : result_carrier;
         fi_pending_position <= detected_position;
         fi_pending_bin <= result_bin;
         fi_pending_reference_re <= result_reference_re;
