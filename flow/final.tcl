@@ -5,6 +5,9 @@ open_design $build_dir/route/route.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
+# Supply pins of the cells that later stages added: buffers, clones, the tree, diodes and fill
+global_connect
+
 # Views
 file mkdir $build_dir/final
 write_db $build_dir/final/meghna_sfd.odb
@@ -16,6 +19,10 @@ write_verilog -remove_cells $fill_cells $build_dir/final/meghna_sfd.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final/meghna_sfd.spef
+# The extracted parasitics are nominal; both corners read them, so the report below is an estimate that
+# sign-off's own extraction replaces
+read_spef -corner slow $build_dir/final/meghna_sfd.spef
+read_spef -corner fast $build_dir/final/meghna_sfd.spef
 set ::clock_tree_built 1
 read_sdc constraints/meghna_sfd_func.sdc
 set_propagated_clock [all_clocks]

@@ -15,7 +15,11 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
         break
     }
     remove_fillers
-    repair_antennas -iterations 1 -ratio_margin $antenna_ratio_margin
+    # A round that inserts no diode can't mend anything, so the loop ends there
+    if {![repair_antennas -iterations 1 -ratio_margin $antenna_ratio_margin]} {
+        filler_placement $fill_cells
+        break
+    }
     detailed_placement
     filler_placement $fill_cells
     detailed_route {*}$route_arguments
