@@ -293,5 +293,5 @@ signoff: own-checks
 	@tail -1 $(BUILD_DIR)/signoff-full.log | grep -q "SIGNOFF \(PASS\|OPEN\)"
 
 # Continuous integration
-ci: test-model check-cases check-resets function early check-floorplan check-floorplan-fault
+ci: test-model check-cases check-resets function early check-floorplan check-floorplan-fault stage-stitch fanout-report-fault
 	@echo "ci: PASS"

@@ -552,3 +552,29 @@ SRAM's input hold times exceed a register's clock-to-output.
 
 Metal1 rails carry the standard cells. TopMetal1 straps run north-south and are the supply pins. Metal5 straps over each
 SRAM row join the SRAM supply pins. TopMetal2 belongs to the chip.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0bb2687``. From there on, an RTL change needs a reason from a report, a review or a failing
+test, and its commit states that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized standard cells, without the buffers that synthesis leaves
+     - 72,959 (77,127 with them), of which 11,099 flip-flops
+   * - synthesized cell area, without those buffers
+     - 1,106,035 um2
+   * - standard cells at the floorplan (buffers removed, one tie cell for each tied input)
+     - 1,198,299 um2
+   * - SRAMs
+     - 8, 745,444 um2
+   * - core, at 53% starting utilization and 5:1
+     - 4,290.72 um by 858.06 um (52.8%)
+   * - die, with 3.84 um and 3.78 um margins for the outer rails
+     - 4,298.40 um by 865.62 um
+
+The figures come from synthesis and the floorplan stage of that commit (``make stage-floorplan``).

@@ -21,7 +21,7 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair from global-route parasitics
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repair_design.rpt

@@ -27,12 +27,15 @@ proc open_design {database} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Flow-only timing of the test inputs
 # scan_en switches only in shift mode, where sign-off gives its paths 24 ns of the 40 ns period. A negative
 # input delay gives it the same time at the core clock's period here.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set shift_time [expr {40.0 - 16.0}]
     set_input_delay {*}$::core_arrival -max [expr {7.35 - $shift_time}] [get_ports scan_en]
+    # Shift mode times each reset port's hold, which the functional mode leaves out; the flow repairs it
+    unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
 }
 
 # Once the tree is built, the SDC is read again so that its port budgets count from the tree's mean arrival

@@ -88,8 +88,12 @@ set axi_delay_step 0.08
 set axi_delay_cells_max 40
 
 # Timing repair
+# Margins cover the step from the flow's parasitics to sign-off's extraction: the trial build missed an
+# SRAM output's 64 fF limit and SRAM input hold at the slow corner by 67 ps with none.
+set repair_slew_margin 20
+set repair_cap_margin 20
 set repair_setup_passes 10
-set hold_margin 0.05
+set hold_margin 0.1
 set hold_buffer_percent 20
 
 # Global routing
