@@ -141,3 +141,51 @@ apply the change to a copy of the RTL, build the testbench on that copy and run 
      - ``test=loss_saturation``: carrier 1 loses 256 tracking blocks while every credit is held, and its loss report
        gives 255
 
+
+Checks on the netlist and the layout
+------------------------------------
+
+Besides the bench, the project runs its own checks on the synthesized, placed and final designs. Each one reports its
+progress, fails when it can't run, and has a planted fault that it must reject. ``make signoff`` runs the checks on
+the final design after the GDS, and writes a PASS or FAIL line for each to ``build/own/verdict.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - planted fault (make target)
+   * - ``scripts/check_resets.py``
+     - no register is cleared or set without a clock edge, and each reset port passes two flip-flops without
+       asynchronous clear
+     - the plan's asynchronously asserted synchroniser (``make check-resets``)
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-outs, pin sides, SRAM orientations, scan flops and routing layers of the placed design
+     - one SRAM turned (``make check-floorplan-fault``)
+   * - ``flow/stitch.tcl`` (its own trace)
+     - every scan flop on exactly one chain, each chain in one clock domain, no chain ending on a possible
+       synchroniser first stage
+     - stops the stage with an error
+   * - ``scripts/scan_shift.py``
+     - a random pattern and 0011 shifted through all 8 chains of the final netlist in Verilator at the 40 ns shift
+       period, every bit checked at ``scan_out``
+     - one scan enable tied low in chain 3 (``make scan-shift-fault``)
+   * - ``scripts/four_state.py``
+     - in Icarus with four-state values, no control output is unknown in any cycle after both resets together, the
+       AXI reset alone and the core reset alone in mid-traffic
+     - the ``bvalid`` flop held at its power-up value (``make four-state-fault``)
+   * - ``scripts/netlist_latency.py``
+     - the bench's ``workload`` and ``single_carrier`` runs pass on the final netlist with the RTL's detection latency
+     - the report arrival register bypassed (``make netlist-latency-fault``)
+   * - ``scripts/fanout_report.tcl``
+     - no register or SRAM output drives more than 24 loads, counted through buffers and inverters
+     - one clone merged back into its register (``make fanout-report-fault``)
+   * - ``scripts/clock_report.tcl``
+     - utilization; insertion delay and skew of both trees at slow and fast; each SRAM clock 0.7 +- 0.2 ns ahead
+       of its bank registers at slow; the two trees matched at the crossing registers; clock pin slew at typical
+     - no tree, and one SRAM clock delayed (``make clock-report-fault``)
+
+The Verilator runs use a copy of the kit's cell models in which the internal delayed copies of each flop's pins
+follow the pins, because Verilator ignores the timing checks that drive them. The Icarus run uses a copy in which
+each flop's outputs change in the non-blocking region, so that no flop behind a zero-delay clock tree samples a value
+from the same edge. Neither copy is kept in the repository; each is written into the check's work folder.

@@ -50,31 +50,35 @@ proc span_of {terms} {
         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-# A leaf net drives registers, clock gates or SRAMs; the span applies only to leaves, since the trunk's nets
-# must reach far.
-proc is_leaf {terms} {
+# The span applies to every net that drives a register, clock gate or SRAM, including a trunk net with one
+# hanging on it; a net of tree buffers alone must reach far.
+proc has_sink {terms} {
     global buffer_masters inverter_masters
     foreach term $terms {
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
         if {$master ni $buffer_masters && $master ni $inverter_masters} {
-            continue
+            return 1
         }
-        # The tree builder's dummy loads drive nothing and count as leaves
+        # The tree builder's dummy loads drive nothing and count as sinks
+        set drives 0
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                return 0
+                set drives 1
             }
         }
+        if {!$drives} {
+            return 1
+        }
     }
-    return 1
+    return 0
 }
 
 proc group_loads {terms} {
     global clock_fanout_limit clock_leaf_span
     lassign [span_of $terms] width height
     set span [ord::microns_to_dbu $clock_leaf_span]
-    set wide [expr {[is_leaf $terms] && ($width > $span || $height > $span)}]
+    set wide [expr {[has_sink $terms] && ($width > $span || $height > $span)}]
     if {[llength $terms] <= $clock_fanout_limit && !$wide || [llength $terms] == 1} {
         return [list $terms]
     }
@@ -86,13 +90,24 @@ proc group_loads {terms} {
 }
 
 proc split_clock_nets {} {
-    global block clock_split_buffer
+    global block clock_split_buffer clock_gate
     set split_master [[ord::get_db] findMaster $clock_split_buffer]
     set count 0
+    while {[$block findInst clock_split_$count] ne "NULL"} {
+        incr count
+    }
+    set first $count
     for {set round 0} {$round < 6} {incr round} {
         set changed 0
         foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            # The tree builder marks only some of its nets as clock nets; its buffers and the gates name the rest
+            set source [[$driver getInst] getName]
+            if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* $source] && ![string match clock_split* $source] \
+                    && [[[$driver getInst] getMaster] getName] ne $clock_gate} {
                 continue
             }
             set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
@@ -100,7 +115,12 @@ proc split_clock_nets {} {
                 continue
             }
             set groups [group_loads $loads]
-            if {[llength $groups] < 2} {
+            # A compact group of sinks far from its driver also gets a buffer at its centre
+            set with_driver [concat $loads [list $driver]]
+            lassign [span_of $with_driver] width height
+            set span [ord::microns_to_dbu $::clock_leaf_span]
+            set far [expr {[has_sink $loads] && ($width > $span || $height > $span)}]
+            if {[llength $groups] < 2 && !$far} {
                 continue
             }
             foreach group $groups {
@@ -124,7 +144,7 @@ proc split_clock_nets {} {
         }
         puts "Clock net split round $round: $changed nets"
         if {$changed == 0} {
-            return $count
+            return [expr {$count - $first}]
         }
     }
     error "Clock nets still exceed the fanout limit or the leaf span after six rounds"
@@ -185,9 +205,9 @@ proc bank_register_arrival {sram} {
     return [mean $arrivals]
 }
 
-# Join each SRAM clock gate to the tree buffer whose output arrival, plus the wire and gate, comes nearest the
-# advance ahead of its bank registers. Buffers farther than the search radius are left out.
-set sram_arrivals {}
+# Join each SRAM clock gate to a tree buffer so that the SRAM's clock pin leads the mean of its bank registers
+# by the advance. Buffers within the search radius are ranked by their arrival plus the wire and gate, and
+# the best few are tried with the arrival measured at the SRAM's clock pin.
 dict for {bank entry} $sram_gates {
     lassign $entry gate old_net
     set sram ""
@@ -196,15 +216,28 @@ dict for {bank entry} $sram_gates {
             set sram [$term getInst]
         }
     }
-    set target [expr {[bank_register_arrival $sram] - $sram_clock_advance - $sram_gate_delay}]
     set gate_box [$gate getBBox]
-    set best ""
-    set best_error 1e9
+
+    # A buffer beside the SRAM's clock pin, whose load the clock gate can't drive with a sharp edge
+    set clock_pin [$sram findITerm A_CLK]
+    set pin_box [$clock_pin getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$bank]
+    set buffered [odb::dbNet_create $block sram_clock_$bank]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $buffered
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] + [$gate_box xMin] + [$gate_box xMax]) / 4}] \
+        [expr {([$pin_box yMin] + [$pin_box yMax] + [$gate_box yMin] + [$gate_box yMax]) / 4}]
+    $buffer setPlacementStatus PLACED
+
+    # Rank the candidates
+    set goal [expr {[bank_register_arrival $sram] - $sram_clock_advance}]
+    set target [expr {$goal - $sram_gate_delay}]
+    set ranked {}
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
-            continue
-        }
-        if {[[$inst getMaster] isBlock]} {
             continue
         }
         set box [$inst getBBox]
@@ -221,31 +254,30 @@ dict for {bank entry} $sram_gates {
             continue
         }
         set time [expr {[arrival [$inst getName]/X] + $distance * $clock_wire_delay_per_um}]
-        set error [expr {abs($time - $target)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best $inst
-        }
+        lappend ranked [list [expr {abs($time - $target)}] $inst]
     }
-    if {$best eq ""} {
+    if {[llength $ranked] == 0} {
         error "No tree buffer within $sram_clock_search_radius um of the clock gate of bank $bank"
     }
-    [$gate findITerm CLK] connect [[$best findITerm X] getNet]
-    puts [format "Bank %d: SRAM clock gate joined to %s, target arrival %.3f ns" $bank [$best getName] $target]
 
-    # A buffer beside the SRAM's clock pin, whose load the clock gate can't drive with a sharp edge
-    set clock_pin [$sram findITerm A_CLK]
-    set pin_box [$clock_pin getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$bank]
-    set buffered [odb::dbNet_create $block sram_clock_$bank]
-    $buffered setSigType CLOCK
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $buffered
-    [$buffer findITerm X] connect $buffered
-    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] + [$gate_box xMin] + [$gate_box xMax]) / 4}] \
-        [expr {([$pin_box yMin] + [$pin_box yMax] + [$gate_box yMin] + [$gate_box yMax]) / 4}]
-    $buffer setPlacementStatus PLACED
+    # Try the best candidates at the SRAM's clock pin
+    set best ""
+    set best_error 1e9
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_trials - 1}]] {
+        set candidate [lindex $item 1]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect [[$candidate findITerm X] getNet]
+        estimate_parasitics -placement
+        set error [expr {abs([arrival [$sram getName]/A_CLK] - $goal)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $candidate
+        }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$best findITerm X] getNet]
+    puts [format "Bank %d: SRAM clock gate joined to %s, %.3f ns from the goal of %.3f ns" $bank [$best getName] \
+        $best_error $goal]
 }
 estimate_parasitics -placement
 
@@ -282,6 +314,8 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Setup repair removes buffers, which can leave a driver over its fanout limit
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement
 

@@ -77,7 +77,8 @@ set sram_clock_advance 0.7
 # The clock gate and the buffer at the SRAM's clock pin
 set sram_gate_delay 0.35
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_search_radius 400
+set sram_clock_search_radius 800
+set sram_clock_trials 6
 set clock_wire_delay_per_um 0.0002
 set clock_fanout_limit 8
 set clock_leaf_span 300
