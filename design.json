@@ -45,7 +45,8 @@
       "+test=tracking",
       "+test=fi_values",
       "+test=fi_meets_block",
-      "+test=registers"
+      "+test=registers",
+      "+test=loss_saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,8 +88,56 @@ Runs
    * - ``test=fi_meets_block``
      - an FI report and a block report generated in the same cycle
    * - ``test=registers``
-     - the register map, strobes and SLVERR cases
+     - the register map, strobes and SLVERR cases, and carriers 6 and 7 with SF_LENGTH values whose sums carry through
+       the upper bits, with SKIPPED read after both lose their lock
+   * - ``test=loss_saturation``
+     - one carrier that locks on 39 SOSFs with the receiver stalled and loses every tracking block, so that its
+       lost-job count is reported at 255 after exactly 256 losses, and one lock-ending tracking miss on a block that
+       started within a few words of losing its data
 
 ``block_cycles`` is measured from the BLOCKS register, read twice in the steady state of the workload run.
 ``detect_latency_cycles`` is the cycle in which a block report leaves minus its stamp, taken over block reports during
 which ``rpt_ready`` was high from 16 cycles before the stamp; every such report must give the same value.
+
+Mutants that survived
+---------------------
+
+The mutation check of the sign-off once left the five mutants below alive in every run. Each of them can change an
+output, so each now has a run that fails on it. The numbers are those of the check's default draw. To repeat a check,
+apply the change to a copy of the RTL, build the testbench on that copy and run the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what it changes
+     - run that fails
+   * - 11
+     - ``sfd_rotator``, ``first_ii``: bit 8 of the sum of the four coefficient rows inverted
+     - every Pii product of bins 1 and 3 by one, so the coherent sums of those bins by up to six
+     - ``test=registers``: carrier 0 sends its SOSF at three times the usual amplitude in bin 3, and the power field
+       of its first DETECT report moves by one
+   * - 22
+     - ``sfd_search_ctrl``, carrier 7's step of a lost tracking block: bit 16 of the half sum held at 1 in the first
+       propagate level
+     - the new block offset when bit 16 kills a carry that enters bit 15
+     - ``test=registers``: a lost block of carrier 7 takes such a step, and the SKIPPED read after the lock loss shows
+       the jump that follows
+   * - 25
+     - ``sfd_search_ctrl``, carrier 6's step of a lost tracking block: the propagate of bits 3 and 2 held at 0
+     - the new block offset when a carry enters bit 2 and passes bits 2 and 3
+     - ``test=registers``: carrier 6's SF_LENGTH of 0xFD9325 makes one step do so, and the same SKIPPED read shows it
+   * - 27
+     - ``sfd_search_ctrl``, loss test of the acquisition offset after a lock-ending miss: bit 18 of the upper limit
+       inverted
+     - a new acquisition offset from 716 to 262,859 symbols behind its data is not seen as lost in the cycle after
+       the decision, so the jump comes one cycle late and, with a write in that cycle, lands 4 offsets further on
+     - ``test=loss_saturation``: the tracking block starts within four words of losing its data, misses with
+       MISS_LIMIT 1, and its decision cycle has no write while the next cycle has one; SKIPPED is read at the end
+   * - 101
+     - ``sfd_search_ctrl``, carrier 1's count of lost tracking blocks: 0xFD instead of 0xFF as the saturated value
+     - the count after the 256th loss without a report
+     - ``test=loss_saturation``: carrier 1 loses 256 tracking blocks while every credit is held, and its loss report
+       gives 255
+

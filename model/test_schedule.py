@@ -410,3 +410,9 @@ def test_slot_and_round_robin():
     spacing = np.diff([cycle for cycle, _ in starts])
     assert spacing.min() == 72 and np.count_nonzero(spacing == 72) > len(spacing) // 2
     assert all((after - before) % 8 == 1 for (_, before), (_, after) in zip(starts, starts[1:]))
+
+
+def test_loss_count_saturates():
+    builder, result, _ = cases.generate("loss_saturation", 9)
+    assert cases.check_loss_saturation(builder, result) == []
+    check_report_order(result, builder.stimulus.ready)
