@@ -6,6 +6,12 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
+# A buffer at every port, once the scan ports are stitched. buffer_ports leaves out the clocks and inputs under
+# case analysis, so scan_mode gets its own.
+buffer_ports
+insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+detailed_placement
+
 # SRAM clock gates
 # Each SRAM's clock gate is taken off the tree while it is built, and joined afterwards to the tree node
 # whose arrival leads the bank registers by the SRAM clock advance.
@@ -312,7 +318,7 @@ constrain_tree
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_setup_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # Setup repair removes buffers, which can leave a driver over its fanout limit
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

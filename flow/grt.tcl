@@ -26,7 +26,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_setup_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # Setup repair removes buffers, which can leave a driver over its fanout limit
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -59,6 +59,7 @@ set sram_strap_offset 4.0
 
 # Placement
 set placement_density 0.62
+set port_buffer sg13g2_buf_4
 set placement_layer_adjustment 0.3
 
 # Register cloning
@@ -94,6 +95,8 @@ set axi_delay_cells_max 40
 set repair_slew_margin 20
 set repair_cap_margin 20
 set repair_setup_passes 10
+# The release build's worst path read 0.33 ns worse at sign-off than at global route
+set setup_margin 0.3
 set hold_margin 0.1
 set hold_buffer_percent 20
 

@@ -3,8 +3,9 @@ Meghna-SFD runs
 
 One row for each run that decided something. Timing is the functional mode at the slow corner (1.08 V, 125 C) with 5%
 OCV and 0.2 ns setup uncertainty, from placement parasitics and ideal clocks; hold is the fast corner at the same
-stage. No run has reached global routing yet, so overflow is the placer's congestion estimate (share of overflowed
-tiles) and no DRC count exists.
+stage, from the flow's own parasitics; rows that reach sign-off give sign-off's figures in their records. Overflow is
+the global router's (or, before routing, the placer's estimate), and DRC is the router's violation count at the end
+of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +46,21 @@ tiles) and no DRC count exists.
      - 16.1% of tiles
      - not routed
      - core 4,253 by 851 um, 60% after placement
+   * - `Trial back end <backend.rst>`_
+     - ``253eb69`` flow on the placement of ``27b5d56``
+     - GDS and a sign-off run (stopped in DRC)
+     - -2.09 (global route)
+     - -102 (global route)
+     - +0.032 (global route)
+     - 0
+     - 0
+     - 65% after the tree
+   * - `Release build <backend.rst>`_
+     - ``2e5b55f`` (RTL of ``defb536``)
+     - GDS, own checks and the full sign-off (``make signoff`` steps)
+     - -0.138 (global route)
+     - -0.333 (global route)
+     - +0.008 (global route)
+     - 0
+     - 0
+     - core 4,291 by 858 um, 65% after the tree

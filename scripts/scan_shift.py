@@ -125,6 +125,7 @@ def trace_chains(cells, aliases, single, scan_flops):
     def next_link(net, inverted):
         """Scan inputs and scan outputs that a net reaches through buffers and inverters"""
         found = []
+        start = net
         pending = [(net, inverted)]
         seen = set()
         while pending:
@@ -132,8 +133,11 @@ def trace_chains(cells, aliases, single, scan_flops):
             if net in seen:
                 continue
             seen.add(net)
+            # A buffer or delay cell can drive the scan output port's own net
+            if net.startswith("scan_out[") and net != start and (net, inverted) not in found:
+                found.append((net, inverted))
             for alias in aliases.get(net, []):
-                if alias.startswith("scan_out["):
+                if alias.startswith("scan_out[") and (alias, inverted) not in found:
                     found.append((alias, inverted))
                 pending.append((alias, inverted))
             for name, pin in loads.get(net, []):

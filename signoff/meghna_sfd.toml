@@ -45,3 +45,14 @@ reason = "each reset port is synchronised on both edges by two flip-flops withou
 patch = "tests/faults/asynchronous_reset_sync.patch"
 command = "python3 scripts/check_resets.py"
 says = "asynchronous clear"
+
+# Ports that the register map leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, whose low bit is 0 (interface, section AXI4-Lite timing)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no register has a writable bit above bit 23, and bits not listed ignore writes (interface, section Registers)"
