@@ -211,6 +211,29 @@ proc bank_register_arrival {sram} {
     return [mean $arrivals]
 }
 
+# A tree buffer is free running when the path up from its input to the clock port passes buffers only, no
+# clock gate or inverter
+proc free_running {inst} {
+    global free_running_cache
+    set name [$inst getName]
+    if {[info exists free_running_cache($name)]} {
+        return $free_running_cache($name)
+    }
+    set result 0
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {[llength [$net getBTerms]] > 0} {
+            set result 1
+        } elseif {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $::buffer_masters} {
+            set result [free_running [$driver getInst]]
+        }
+    }
+    set free_running_cache($name) $result
+    return $result
+}
+
 # Join each SRAM clock gate to a tree buffer so that the SRAM's clock pin leads the mean of its bank registers
 # by the advance. Buffers within the search radius are ranked by their arrival plus the wire and gate, and
 # the best few are tried with the arrival measured at the SRAM's clock pin.
@@ -244,6 +267,10 @@ dict for {bank entry} $sram_gates {
     set ranked {}
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
+            continue
+        }
+        # Only the free-running tree: a buffer behind another clock gate would stop the SRAM's clock with it
+        if {![free_running $inst]} {
             continue
         }
         set box [$inst getBBox]
