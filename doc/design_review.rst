@@ -43,7 +43,7 @@ yet says so.
      - Each reset port is synchronised on both edges and used as a synchronous reset of its whole domain, so every
        change seen across the boundary happens on a clock edge and is timed (see row 10).
      - bench runs ``test=core_reset`` and ``test=axi_reset``; ``scripts/check_resets.py`` on the RTL; the crossings
-       check (not run yet)
+       check of the release build's sign-off, which passes (``runs/backend.rst``)
    * - 5
      - A locked carrier at 34 Msym/s with ``rpt_ready`` low: its tracking block waits until its oldest word is
        overwritten and then can never start, so the schedule stalls for good or skips the job unflagged.
@@ -69,7 +69,9 @@ yet says so.
        corner against a clock-to-output of 0.37 ns), which would need about 1,150 delay cells.
      - costs cells and area
      - Each SRAM clock is taken about 0.7 ns ahead of its bank registers by the clock tree; delay cells cover the rest.
-     - sign-off hold at the slow and fast corners, and the clock tree report (not run yet)
+     - sign-off hold at every corner and ``scripts/clock_report.tcl``; on the release build the SRAM clocks lead by
+       0.10 to 0.93 ns and SRAM input hold misses by up to 22 ps at typical, so the row is open
+       (``runs/backend.rst``)
    * - 9
      - All 34 Msym/s on one carrier with 8 lanes: 4.4 writes during a block's 70 reads give 9.3 cycles per offset.
      - breaks throughput for one traffic mix
@@ -83,7 +85,8 @@ yet says so.
      - Both edges of each reset port pass two flip-flops without asynchronous clear, and the result is the synchronous
        reset of the whole domain.
      - ``scripts/check_resets.py``, which fails on the plan's synchroniser (a planted fault); bench runs
-       ``test=core_reset`` and ``test=axi_reset``; gate-level simulation and the crossings check (not run yet)
+       ``test=core_reset`` and ``test=axi_reset``; the crossings check of the release build's sign-off (passes);
+       ``scripts/four_state.py`` on the final netlist
    * - 11
      - The macro was timed with ``clk`` and ``axi_clk`` aligned at its ports, but in the chip the two ports lie almost
        2 mm apart. With ``clk`` 0.3 ns late at the fast corner, a configuration register's new value reaches a core
@@ -91,8 +94,9 @@ yet says so.
      - breaks function in the chip
      - The specification bounds the skew between the two clock ports at 100 ps, and the constraints add it to the setup
        and hold uncertainty of every path between the two clocks.
-     - the func SDC's inter-clock uncertainty, held by ``signoff run --early`` in CI; sign-off timing of the func
-       mode (not run yet)
+     - the func SDC's inter-clock uncertainty, held by ``signoff run --early`` in CI and by the sdc check of the
+       release build's sign-off; sign-off timing of the func mode, whose misses on that build are listed in
+       ``signoff/pending``
    * - 12
      - Report credits do not balance: a lost job holds no credit but its report needs an entry, and an acquisition block
        without a hit takes a credit that never returns, so eight such blocks stop the search.

@@ -77,3 +77,71 @@ changed:
    * - constrained
      - 10,962 unconstrained scan inputs
      - no chains in the trial; the stitch stage connects them
+
+Release build
+-------------
+
+The release build ran ``make signoff``'s steps from a clean checkout at 8 threads: every stage of commit ``defb536``
+to the clock tree, then commit ``b89a182`` (the final stage's supply connection and the antenna loop) for routing and
+the final views, and commit ``2e5b55f`` (the new cases) for the sign-off. The clock tree stage was finished by hand
+once, when its make process was stopped: the stage's database and log are the stage's own, and its input hash was
+written as make writes it. The own checks ran from the main checkout's scripts on the release build's final files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - synthesis and floorplan
+     - 72,842 cells without synthesis buffers; core 4,290.72 by 858.06 um at 52.8%
+     - 5 min
+   * - placement and cloning
+     - WNS +0.029 ns, TNS 0 after 338 clones; 59% utilization
+     - 16 min
+   * - scan chains
+     - 8 chains: the AXI domain's 316 flops on chain 0, 1,588 or 1,589 core flops on each of the others
+     - 10 s
+   * - clock trees and repair
+     - WNS -0.145 ns, TNS -0.147 ns; hold +0.048 ns after 1,945 hold buffers; 114 split buffers; 65% utilization
+     - 12 min
+   * - global routing and repair
+     - no overflow; WNS -0.642 ns at global route, -0.138 ns (TNS -0.333 ns) after repair; hold +0.008 ns;
+       658 diodes
+     - 10 min
+   * - detailed routing
+     - no violation after the last pass; antenna violations 17, 1 and none after two rounds
+     - 62 min
+   * - final views and GDS
+     - database, DEF, netlist, SPEF and GDS
+     - 2 min
+
+Sign-off (``signoff run signoff/meghna_sfd.toml``, all checks, both modes, three corners):
+
+.. code-block:: text
+
+    PASS  design, size, bench, coverage, placement, antenna, crossings, grid, macros, parasitics,
+          corners, exceptions, constrained, sdc, routing
+    FAIL  structure    constant_output: s_axil_bresp[0], s_axil_rresp[0]; unread_input: s_axil_wdata[31:24], wstrb[3]
+    FAIL  electrical   capacitance: place36097/X 359.1 fF (at most 300); port_buffers: 152 ports
+    FAIL  slack        setup/func/slow -0.4714 ns, 35 of 23690 endpoints, by 2.557 ns in all
+                       hold/func/fast -0.054375 ns, 19 endpoints; hold/shift/slow -0.11825 ns (axi_rst_n)
+    FAIL  clocks       slew/func/typ 153.94 ps (at most 150), 2 of 11437 pins
+    FAIL  gatesim      final netlist: 8 of 11 runs lose their reports, from every start
+
+Own checks on the final design:
+
+.. code-block:: text
+
+    scan_shift: PASS, 8 chains, 11437 flops, 4768 cycles, 26707 bits checked, 0 mismatches
+    fanout: PASS, 11437 register and 512 SRAM outputs within 24 loads, largest 24
+    four_state: FAIL, 201 unknown output cycles ..., the first UNKNOWN rpt_valid = x in cycle 3336, phase 1
+    netlist_latency: netlist workload: BENCH FAIL, detect_latency_cycles none
+    clocks: FAIL, 8 misses (SRAM clock lead 0.10 to 0.93 ns; clock pin slew 0.152 ns at typical)
+    each check's planted fault: rejected
+
+The gate-level failure traced to the clock tree stage: bank 0's SRAM clock gate had been joined to the root buffer
+of that bank's gated data clock, so its SRAM clocked only while the data registers were enabled. Commit ``33dbd4f``
+joins SRAM clock gates to the free-running tree only. The four-state failure is the one that the RTL freeze answers
+(the pending FI job's offsets had no reset). The remaining misses each have a flow change since; see
+``signoff/pending``.

@@ -6,74 +6,96 @@ the start-of-superframe field with nine correlator lanes in five frequency bins,
 41 cycles after the block's last read, decodes the format indicator that follows, and tracks every locked carrier. It
 runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divided from the same source.
 
-![Placed layout](runs/placement.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of the run recorded in `runs/placement.rst`: eight SRAMs in two rows along the long
-edges, with the logic band between them.
+The picture is the routed release build of `runs/backend.rst`: eight SRAMs in two rows along the long edges, the
+logic band between them, and the signal wires over it.
 
 ## Status
 
-The design is **not signed off**. The RTL, the model and the testbench are complete, the bench passes against the
-model cycle for cycle, and the flow runs to a placed database on the designed floorplan. Placed timing at the slow
-corner misses the clock by far more than the 5% that the first milestone allows, and clock tree, routing, GDS and the
-full sign-off have not been run.
+The design is **not signed off**. The RTL is frozen (specification, section RTL freeze). The flow runs from synthesis
+to a GDS, and one build has gone through every stage and every sign-off check. See "What is open" for what fails.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | bench `test=workload`, signoff function run |
-| Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | bench `test=single_carrier` |
-| Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0) | bench, every run |
-| Bench | every run passes against the model | 10 of 10 runs pass | signoff `--only lock,design,bench` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.1% of branches | signoff `--only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 caught; four survivors (see below) | signoff `--only mutants` |
-| Size | about 33,000 cells; limits ceiling 66,000 | 71,980 cells without buffers at 9 lanes | `runs/synthesis-lane-count.rst` (68,667 at commit a577898) |
-| Core clock at placement | WNS no worse than -0.37 ns at slow, 1.08 V, 125 C with 5% OCV | -2.16 ns WNS, -122 ns TNS after placement and cloning; hold -0.74 ns at fast with ideal clocks | `runs/placement.rst` |
-| Outline | 5:1 at 53% starting utilization | core 4,253 by 851 um (5.000:1), 52.8% at the floorplan, 60% after placement | `runs/placement.rst` |
-| Hold at fast, IR drop, fanout after routing, DRC, LVS | see the specification | not run | |
-
-Every figure in this table comes from one `make ci` run of commit `27b5d56` from a clean checkout, unless its row says
-otherwise.
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | CI run of `83f8e6f` (frozen RTL), bench `test=workload` |
+| Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
+| Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0) | same run, every bench run |
+| Bench | every run passes against the model | 11 of 11 runs pass | same run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | same run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | same run |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze |
+| Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um | same |
+| Placed timing | WNS no worse than -0.37 ns at slow | +0.029 ns after placement and cloning | release build (`2e5b55f`), `runs/backend.rst` |
+| Sign-off setup, func, slow | no negative slack | -0.471 ns, 35 of 23,690 endpoints, TNS -2.56 ns | release build, sign-off run |
+| Sign-off hold, every mode and corner | no negative slack | -0.054 ns worst in func (fast), -0.118 ns in shift (`axi_rst_n`) | same |
+| Routing | no overflow, no DRC marker | no overflow; router and sign-off routing check clean; antenna clean | same |
+| Clock pin slew at typical | at most 150 ps | 153.9 ps on 2 of 11,437 pins | same |
+| Gate-level simulation | every run on both netlists | synthesized netlist passes; final netlist fails 8 of 11 runs (bank 0's SRAM clock on a gated branch) | same |
+| Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | release build, `scripts/scan_shift.py` |
+| Register fanout after routing | at most 24 loads | 24 at most | release build, `scripts/fanout_report.tcl` |
+| DRC, LVS, IR drop, power | clean; IR at most 3% | see `runs/backend.rst` | release build, sign-off run |
 
 ## What is open
 
-- Placed timing misses 7.35 ns at the slow corner by 2.16 ns, against the -0.37 ns that the first milestone allows.
-  Every path over 0.5 ns lies in the search controller (`runs/placement.rst`).
-- The mutation run leaves four survivors. Three lie in the carry network of the search controller's 32-bit prefix
-  adder, which forms 24-bit sums with the superframe length; the `registers` case now drives carries through bits 16
-  to 23 of those sums and the three still survive, and whether they change any output at all was not decided (the
-  tool's proof did not finish). The fourth is the saturation value of the 8-bit lost-tracking count, which only 255
-  lost jobs of one carrier reach, and no short run does.
-- The design is about twice the 33,000 cells of the requirements at any lane count, and 9% over the limits'
-  planned-size ceiling of 66,000 cells (`runs/synthesis-lane-count.rst` gives the count by unit).
+- The release build (commit `2e5b55f`, RTL of `defb536`) is the first full pass, and it is not clean. Its sign-off
+  fails in structure, electrical, slack, clocks and gate-level simulation; every failing item stands in
+  `signoff/pending` with its figure. The flow changes that answer them (`f024b28` to `33dbd4f`) have not yet been
+  through a whole build: a build of `33dbd4f` was under way when this record was written.
+- The final netlist of the release build loses reports: the clock tree stage joined bank 0's SRAM clock gate to a
+  gated branch of the tree. `33dbd4f` restricts the join to the free-running tree.
+- The four-state simulation fails on the release build: `rpt_valid` is unknown from cycle 3336. The RTL freeze
+  (`0bb2687`) resets the pending FI job's offsets and carrier for this; that RTL has passed the bench and the
+  mutation check, but not yet the four-state simulation on a final netlist.
+- The clock report misses on the release build: SRAM clocks lead their bank registers by 0.10 to 0.93 ns, not
+  0.7 +- 0.2 ns, and one port register is 0.31 ns from the mean (the report holds it to 3% of the period).
+- `runs/signoff.csv` does not exist yet, so the sign-off's `record` check has nothing to compare.
+- The design is about twice the 33,000 cells of the requirements, and 11% over the limits' planned-size ceiling of
+  66,000 cells, within the sign-off's size bar.
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre (specification,
   section Format indicator).
-- Clock trees, scan stitching, routing, GDS, the full sign-off run in both modes, gate-level and four-state
-  simulation, and the hand-off views are not built yet.
+- The hand-off views beyond the GDS, DEF, netlist and SPEF (LEF abstract, Liberty per corner) are not written yet.
 
 ## Using the repository
 
-You need the `signoff` command (the project's sign-off tool), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
-with its built-in `read_slang`, Verilator 5, Python 3 with NumPy and pytest, and the IHP SG13G2 kit with its SRAMs under
-`$PDK_ROOT/ihp-sg13g2`. Make `build/` a link to a roomy folder first if you like; every result goes there.
+You need these tools:
+
+| tool | use |
+|---|---|
+| `signoff` | the project's sign-off command, which judges the design; the project never edits or wraps it |
+| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis through ORFS, and every back-end stage |
+| Yosys with its built-in `read_slang` | synthesis and the reset check |
+| Verilator 5 | the bench, the scan shift simulation and the netlist latency check |
+| Icarus Verilog | the four-state reset simulation |
+| KLayout | the GDS |
+| Python 3 with NumPy and pytest | the model, the cases and the own checks |
+| the IHP SG13G2 kit with its SRAMs (`$PDK_ROOT/ihp-sg13g2`) | cells, SRAMs, rules |
+
+Make `build/` a link to a roomy folder first if you like; every result goes there.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, committed cases against the model, reset check, bench, coverage and mutants in sign-off, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its planted fault |
-| `make test-model` | the model's own tests |
-| `make cases` | regenerates `tests/cases/` from the model |
+| `make ci` | the test command: model tests, committed cases against the model, reset check, bench, coverage and mutants in sign-off, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and fanout checks with their planted faults |
+| `make signoff` | everything from a clean checkout: every stage to the GDS, the own checks on the final design, then the full sign-off; prints each own check's verdict and the sign-off's last line |
+| `make layout` | every stage to the GDS (`build/final/`) |
+| `make test-model`, `make cases`, `make check-cases` | the model's tests, the cases it generates, and the committed cases against it |
 | `make function` | bench, coverage, mutants and goals in sign-off |
 | `make lanes` | the bench at 8 and 10 lanes, with the model's cases for each |
 | `make synth`, `make cells` | ORFS synthesis and the cell count by unit (`NUM_LANES=N` builds another lane count apart) |
-| `make floorplan`, `make place` | the project's floorplan, scan replacement, power grid, placement and register cloning |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make floorplan`, `make place` | floorplan, scan replacement, power grid, placement and register cloning |
+| `make stage-stitch`, `stage-cts`, `stage-grt`, `stage-route`, `stage-final` | one back-end stage and those before it |
+| `make scan-shift`, `four-state`, `netlist-latency`, `fanout-report`, `clock-report` | an own check on the final design; each has a `-fault` target that must see it fail |
 
-Stages rerun when the content of their inputs changes. `THREADS` pins the thread count of the flow (default 4).
+Stages rerun when the content of their inputs changes, and each saves a database under `build/STAGE/`. `THREADS`
+pins the thread count (default 4); `BUILD_DIR` puts a build elsewhere.
 
 ## Documents
 
 - `doc/specification.rst`: the design, its schedule, arithmetic, detection, tracking, FI coding, reports, pipeline,
-  floorplan and clocking.
+  floorplan, clocking and the RTL freeze.
 - `doc/interface.rst`: ports, report formats, registers, AXI timing, and the outcome wherever requests meet.
-- `doc/verification.rst`: the model, the case files and the bench runs.
+- `doc/verification.rst`: the model, the case files, the bench runs, the mutants that survived once, and the own
+  checks on the netlist and the layout.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and what covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
+- `signoff/pending`: each sign-off check that fails, with its figure and reason.
