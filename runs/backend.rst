@@ -128,6 +128,8 @@ Sign-off (``signoff run signoff/meghna_sfd.toml``, all checks, both modes, three
                        hold/func/fast -0.054375 ns, 19 endpoints; hold/shift/slow -0.11825 ns (axi_rst_n)
     FAIL  clocks       slew/func/typ 153.94 ps (at most 150), 2 of 11437 pins
     FAIL  gatesim      final netlist: 8 of 11 runs lose their reports, from every start
+    FAIL  rtl          macros: history[0].bank.memory.macro/A_CLK differs from the RTL (5,900 registers follow)
+    PASS  mutants
 
 Own checks on the final design:
 
@@ -139,6 +141,19 @@ Own checks on the final design:
     netlist_latency: netlist workload: BENCH FAIL, detect_latency_cycles none
     clocks: FAIL, 8 misses (SRAM clock lead 0.10 to 0.93 ns; clock pin slew 0.152 ns at typical)
     each check's planted fault: rejected
+
+The clock report on the final database (``scripts/clock_report.tcl``, extracted parasitics at nominal RC):
+
+.. code-block:: text
+
+    Standard cells over the core without macros: 56.2%; cells and macros over the core: 65.0%
+    clock     corner  registers     min    mean     max    skew   (latency at register clock pins, ns)
+    clk       slow      11121   2.354   2.617   3.001   0.647
+    clk       fast      11121   1.075   1.193   1.363   0.289
+    axi_clk   slow        316   2.797   2.825   2.930   0.133
+    axi_clk   fast        316   1.186   1.199   1.247   0.061
+    SRAM clock lead over its bank registers at slow, banks 0 to 7 (ns):
+              -0.100 -0.794 -0.931 -0.434 -0.336 -0.455 -0.437 -0.513
 
 The gate-level failure traced to the clock tree stage: bank 0's SRAM clock gate had been joined to the root buffer
 of that bank's gated data clock, so its SRAM clocked only while the data registers were enabled. Commit ``33dbd4f``
