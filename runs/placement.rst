@@ -85,3 +85,41 @@ the search controller: the decision's superframe-length select and the next-offs
 loss-range compare, and the 32-bit SKIPPED and BLOCKS counters are mapped as ripple adders. The hold figure is from
 ideal clocks and is left to the clock tree stage. Not checked in this run: clock trees, routing, and any corner but
 the slow one for setup.
+
+Third run, on the frozen RTL
+----------------------------
+
+The search controller, rotator, noise estimate, tracker and FI despreader were retimed without any change at the
+ports: decision sums and the noise update are formed ahead of the decision cycle, the skipped-offset count is kept
+in carry-save form, the block count and the writes that a decision adds are registered ahead, and the rotator's
+segment is a one-hot select. The bench passes with the same figures. The CI run of commit ``3fdfcfc`` (the frozen
+RTL of ``0bb2687``), from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - WNS, after cloning
+     - -2.16 ns
+     - -0.074 ns
+   * - TNS, after cloning
+     - -122 ns
+     - -0.101 ns
+   * - synthesized cells without buffers
+     - 71,980
+     - 72,959
+   * - core
+     - 4,253 by 851 um
+     - 4,291 by 858 um
+   * - register clones
+     - 356
+     - 338
+
+.. code-block:: text
+
+     slack  start -> end (third run, after cloning)
+    -0.07   fi_despread/chip_im -> fi_despread/turn_product_im
+    -0.02   search_ctrl/prior_write -> search_ctrl/length_bias_partial
+    -0.01   ingress/write_select -> search_ctrl/offset_lost

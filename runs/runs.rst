@@ -64,3 +64,12 @@ of detailed routing.
      - 0
      - 0
      - core 4,291 by 858 um, 65% after the tree
+   * - `Placement <placement.rst>`_, frozen RTL
+     - ``3fdfcfc``
+     - placement, cloning and stitching (``make ci``)
+     - -0.074
+     - -0.101
+     - -0.736
+     - not recorded
+     - not routed
+     - core 4,291 by 858 um, 59% after placement

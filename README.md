@@ -26,7 +26,7 @@ to a GDS, and one build has gone through every stage and every sign-off check. S
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | same run |
 | Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze |
 | Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um | same |
-| Placed timing | WNS no worse than -0.37 ns at slow | +0.029 ns after placement and cloning | release build (`2e5b55f`), `runs/backend.rst` |
+| Placed timing | WNS no worse than -0.37 ns at slow | -0.074 ns (TNS -0.101 ns) after placement and cloning on the frozen RTL; +0.029 ns on the release build | CI run of `3fdfcfc`, `runs/placement.rst`; release build, `runs/backend.rst` |
 | Sign-off setup, func, slow | no negative slack | -0.471 ns, 35 of 23,690 endpoints, TNS -2.56 ns | release build, sign-off run |
 | Sign-off hold, every mode and corner | no negative slack | -0.054 ns worst in func (fast), -0.118 ns in shift (`axi_rst_n`) | same |
 | Routing | no overflow, no DRC marker | no overflow; router and sign-off routing check clean; antenna clean | same |
