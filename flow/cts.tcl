@@ -58,22 +58,25 @@ proc span_of {terms} {
 
 # The span applies to every net that drives a register, clock gate or SRAM, including a trunk net with one
 # hanging on it; a net of tree buffers alone must reach far.
-proc has_sink {terms} {
+proc is_sink {term} {
     global buffer_masters inverter_masters
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni $buffer_masters && $master ni $inverter_masters} {
+        return 1
+    }
+    # The tree builder's dummy loads drive nothing and count as sinks
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc has_sink {terms} {
     foreach term $terms {
-        set inst [$term getInst]
-        set master [[$inst getMaster] getName]
-        if {$master ni $buffer_masters && $master ni $inverter_masters} {
-            return 1
-        }
-        # The tree builder's dummy loads drive nothing and count as sinks
-        set drives 0
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set drives 1
-            }
-        }
-        if {!$drives} {
+        if {[is_sink $term]} {
             return 1
         }
     }
@@ -120,12 +123,22 @@ proc split_clock_nets {} {
             if {[llength $loads] < 2} {
                 continue
             }
-            set groups [group_loads $loads]
+            # Sinks that hang on a net of tree buffers go behind buffers of their own, since the trunk's long wire
+            # and large loads blunt their edge
+            set sinks [lmap term $loads {expr {[is_sink $term] ? $term : [continue]}}]
+            if {[llength $sinks] > 0 && [llength $sinks] < [llength $loads]} {
+                set loads $sinks
+                set groups [group_loads $sinks]
+                set far 1
+            } else {
+                set groups [group_loads $loads]
+                set far 0
+            }
             # A compact group of sinks far from its driver also gets a buffer at its centre
             set with_driver [concat $loads [list $driver]]
             lassign [span_of $with_driver] width height
             set span [ord::microns_to_dbu $::clock_leaf_span]
-            set far [expr {[has_sink $loads] && ($width > $span || $height > $span)}]
+            set far [expr {$far || [has_sink $loads] && ($width > $span || $height > $span)}]
             if {[llength $groups] < 2 && !$far} {
                 continue
             }
