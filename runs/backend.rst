@@ -160,3 +160,25 @@ of that bank's gated data clock, so its SRAM clocked only while the data registe
 joins SRAM clock gates to the free-running tree only. The four-state failure is the one that the RTL freeze answers
 (the pending FI job's offsets had no reset). The remaining misses each have a flow change since; see
 ``signoff/pending``.
+
+Build of the frozen RTL
+-----------------------
+
+A clean checkout of commit ``33dbd4f`` (the frozen RTL with the flow changes above) was built at 4 threads. Its
+figures through global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement and cloning
+     - WNS -0.074 ns, TNS -0.101 ns (as in the CI run of ``3fdfcfc``)
+   * - clock trees and repair
+     - WNS -0.013 ns, hold +0.096 ns; every SRAM clock leads its bank registers by 0.56 to 0.70 ns at slow; clock
+       pin slew 176 ps at typical on a register hanging on a trunk net (commit ``76bdf5c`` answers it)
+   * - global routing and repair
+     - no overflow; WNS -0.455 ns at global route, -0.117 ns (one path in the FI despreader) after repair; hold
+       +0.093 ns; 567 diodes
+
+Detailed routing was running when this record was written.

@@ -73,3 +73,12 @@ of detailed routing.
      - not recorded
      - not routed
      - core 4,291 by 858 um, 59% after placement
+   * - `Build of the frozen RTL <backend.rst>`_
+     - ``33dbd4f``
+     - global routing (detailed routing running)
+     - -0.117 (global route)
+     - -0.117 (global route)
+     - +0.093 (global route)
+     - 0
+     - not routed yet
+     - 65% after the tree
