@@ -129,7 +129,11 @@ Sign-off (``signoff run signoff/meghna_sfd.toml``, all checks, both modes, three
     FAIL  clocks       slew/func/typ 153.94 ps (at most 150), 2 of 11437 pins
     FAIL  gatesim      final netlist: 8 of 11 runs lose their reports, from every start
     FAIL  rtl          macros: history[0].bank.memory.macro/A_CLK differs from the RTL (5,900 registers follow)
-    PASS  mutants
+    FAIL  equiv        history[0].bank.sram_clock_gate and its SRAM's A_CLK; every other register proved
+    PASS  mutants, lvs
+    DRC   the front, back, wells and four of the six extra decks had finished with no marker after about
+          70 minutes; two extra decks were still running after 85 minutes of CPU each, and power, IR drop,
+          goals, faults and record had not reported, when this record was written
 
 Own checks on the final design:
 

@@ -14,7 +14,9 @@ logic band between them, and the signal wires over it.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (specification, section RTL freeze). The flow runs from synthesis
-to a GDS, and one build has gone through every stage and every sign-off check. See "What is open" for what fails.
+to a GDS, and the release build has gone through every stage and the sign-off run; at the time of this record that
+run had finished every check but DRC, power, IR drop and the project checks (goals, faults, record), whose decks
+were still running. See "What is open" for what fails.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -34,7 +36,8 @@ to a GDS, and one build has gone through every stage and every sign-off check. S
 | Gate-level simulation | every run on both netlists | synthesized netlist passes; final netlist fails 8 of 11 runs (bank 0's SRAM clock on a gated branch) | same |
 | Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | release build, `scripts/scan_shift.py` |
 | Register fanout after routing | at most 24 loads | 24 at most | release build, `scripts/fanout_report.tcl` |
-| DRC, LVS, IR drop, power | clean; IR at most 3% | see `runs/backend.rst` | release build, sign-off run |
+| LVS | every pin and port on its net | passes | release build, sign-off run |
+| DRC, IR drop, power | clean; IR at most 3% | not finished when this record was written; the decks that had finished found nothing | same |
 
 ## What is open
 
