@@ -80,7 +80,7 @@ stage-clone: stage-place
 	        QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) flow/image.tcl)
 
 # Scan chains, clock trees, routing and the final views
-.PHONY: stage-stitch stage-cts stage-grt stage-route stage-final gds layout
+.PHONY: stage-stitch stage-cts stage-grt stage-route stage-eco stage-final stage-views layout
 
 stage-stitch: stage-clone
 	$(call stage,stitch,$(BUILD_DIR)/clone/clone.odb flow/stitch.tcl flow/fanout.tcl $(OPEN) $(SDC),$(BUILD_DIR)/stitch/stitch.odb, \
@@ -98,13 +98,19 @@ stage-route: stage-grt
 	$(call stage,route,$(BUILD_DIR)/grt/grt.odb flow/route.tcl $(OPEN),$(BUILD_DIR)/route/route.odb, \
 	    $(OPENROAD) flow/route.tcl)
 
+# Timing ECO on the routed design, from extracted parasitics
+stage-eco: stage-route
+	$(call stage,eco,$(BUILD_DIR)/route/route.odb flow/extract.tcl flow/eco.tcl $(OPEN) $(SDC),$(BUILD_DIR)/eco/eco.odb, \
+	    EXTRACT_DATABASE=$(BUILD_DIR)/route/route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/route $(OPENROAD) flow/extract.tcl && \
+	    $(OPENROAD) flow/eco.tcl)
+
 # The GDS merges the routed DEF with the kit's cell and SRAM layouts. The technology file's LEF paths count
 # from the DEF's folder, so it is written there.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FINAL = $(BUILD_DIR)/final
-stage-final: stage-route
-	$(call stage,final,$(BUILD_DIR)/route/route.odb flow/final.tcl $(OPEN) $(SDC),$(FINAL)/meghna_sfd.gds, \
+stage-final: stage-eco
+	$(call stage,final,$(BUILD_DIR)/eco/eco.odb flow/extract.tcl flow/final.tcl $(OPEN) $(SDC),$(FINAL)/meghna_sfd.gds, \
 	    $(OPENROAD) flow/final.tcl && \
 	    $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	        --output $(FINAL)/klayout.lyt --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map \
@@ -116,7 +122,12 @@ stage-final: stage-route
 	        -rd seal_file="" -rd out_file=$(FINAL)/meghna_sfd.gds -rd tech_file=$(FINAL)/klayout.lyt \
 	        -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 
-layout: stage-final
+# Hand-off views: timing models for each corner in a session of its own, the abstract and the netlist
+stage-views: stage-final
+	$(call stage,views,$(FINAL)/meghna_sfd.odb flow/views.tcl flow/settings.tcl $(SDC),$(BUILD_DIR)/views/meghna_sfd_fast.lib, \
+	    VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+
+layout: stage-final stage-views
 
 # Scan shift through every chain, on the final netlist unless SCAN_NETLIST names another
 # (the stitch stage writes $(BUILD_DIR)/stitch/meghna_sfd.v for an early run)
@@ -282,9 +293,13 @@ own-checks: layout
 	done
 	@mv $(BUILD_DIR)/own/verdict.new $(BUILD_DIR)/own/verdict.txt
 
-signoff: own-checks
-	signoff run signoff/meghna_sfd.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(BUILD_DIR)/signoff-full \
-	    > $(BUILD_DIR)/signoff-full.log 2>&1 || true
+# The own checks run beside the sign-off command, with half its threads. RECORD=1 writes runs/signoff.csv.
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff: layout
+	@$(MAKE) --no-print-directory own-checks THREADS=$(HALF_THREADS) > $(BUILD_DIR)/own-checks.log 2>&1 & own=$$!; \
+	signoff run signoff/meghna_sfd.toml -D build=$(BUILD_DIR) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD_DIR)/signoff-full \
+	    > $(BUILD_DIR)/signoff-full.log 2>&1 || true; \
+	wait $$own || true
 	@echo "Own checks:"
 	@cat $(BUILD_DIR)/own/verdict.txt
 	@echo "Sign-off:"

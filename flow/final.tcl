@@ -1,7 +1,7 @@
 # Meghna-SFD final views
 
 source flow/open.tcl
-open_design $build_dir/route/route.odb
+open_design $build_dir/eco/eco.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
@@ -15,14 +15,13 @@ write_def $build_dir/final/meghna_sfd.def
 # The netlist leaves out fill, which has no logic
 write_verilog -remove_cells $fill_cells $build_dir/final/meghna_sfd.v
 
-# Parasitics from the routed wires, after the views, since extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final/meghna_sfd.spef
-# The extracted parasitics are nominal; both corners read them, so the report below is an estimate that
-# sign-off's own extraction replaces
-read_spef -corner slow $build_dir/final/meghna_sfd.spef
-read_spef -corner fast $build_dir/final/meghna_sfd.spef
+# Parasitics of the final database, extracted in a session of its own, since extraction rewrites the wires
+set ::env(EXTRACT_DATABASE) $build_dir/final/meghna_sfd.odb
+set ::env(EXTRACT_SPEF) $build_dir/final/meghna_sfd
+exec openroad -no_init -threads [thread_count] -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final/meghna_sfd.$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/meghna_sfd_func.sdc
 set_propagated_clock [all_clocks]

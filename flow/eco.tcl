@@ -1,0 +1,154 @@
+# Meghna-SFD timing ECO on the routed design
+
+source flow/open.tcl
+open_design $build_dir/route/route.odb
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+file mkdir $build_dir/eco
+
+# ECO settings
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_setup_passes 10
+set eco_hold_buffer_percent 5
+
+# Parasitics of the routed design, which flow/extract.tcl wrote in a session of its own with each corner's
+# capacitance scale
+proc read_corners {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef.$corner.spef
+    }
+}
+
+proc report_eco {label} {
+    global build_dir
+    puts "$label"
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco/electrical.$label.rpt
+    puts "[llength [split [string trim [read_file $build_dir/eco/electrical.$label.rpt]] \n]] lines of electrical violations"
+}
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Each net's pins, so that a net that repair reconnects is routed again
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Timing with sign-off's parasitics
+set ::clock_tree_built 1
+read_sdc constraints/meghna_sfd_func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+# Placement estimates first, so that repair estimates each net that it changes from the placement rather
+# than leaving it without wires; the extracted parasitics then replace the estimates of every other net
+estimate_parasitics -placement
+read_corners $build_dir/eco/route
+report_eco before
+
+# Cells and nets before repair
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set signatures_before [net_signatures]
+
+# Repair
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# Legalize only new and resized cells: the rest are locked in place
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed_insts $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+puts "ECO: [llength $changed_insts] new or resized cells"
+
+# Wires of every net whose pins changed or moved
+set dirty [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set dirty [$net getName] 1
+            }
+        }
+    }
+}
+dict for {name pins} [net_signatures] {
+    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+        dict set dirty $name 1
+    }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "ECO: [dict size $dirty] nets changed, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
+
+# Detailed routing of the changed nets, then antenna rounds as in the routing stage
+set route_arguments [list -output_drc $build_dir/eco/drc.rpt -output_maze $build_dir/eco/maze.log \
+    -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+    if {[check_antennas] == 0} {
+        break
+    }
+    if {![repair_antennas -iterations 1 -ratio_margin $antenna_ratio_margin]} {
+        break
+    }
+    detailed_placement
+    detailed_route {*}$route_arguments
+}
+filler_placement $fill_cells
+check_placement
+check_antennas -report_file $build_dir/eco/antenna.rpt
+if {![design_is_routed]} {
+    error "Design has unrouted nets"
+}
+global_connect
+
+save_stage eco
+
