@@ -3,6 +3,8 @@ include = "signoff/meghna_sfd.limits.toml"
 design = "design.json"
 # Clocks of one source
 related_clocks = [["clk", "axi_clk"]]
+# The die is 3.7 mm2, and the kit's extra DRC rules took over 90 CPU-minutes a deck on it
+patience = 3
 
 # Build folder; a trial build elsewhere is judged with -D build=FOLDER
 [vars]

@@ -79,18 +79,37 @@ Make `build/` a link to a roomy folder first if you like; every result goes ther
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, committed cases against the model, reset check, bench, coverage and mutants in sign-off, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and fanout checks with their planted faults |
-| `make signoff` | everything from a clean checkout: every stage to the GDS, the own checks on the final design, then the full sign-off; prints each own check's verdict and the sign-off's last line |
-| `make layout` | every stage to the GDS (`build/final/`) |
+| `make signoff` | everything from a clean checkout: every stage to the GDS and the hand-off views, then the own checks on the final design beside the full sign-off; prints each own check's verdict and the sign-off's last line (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make layout` | every stage to the GDS (`build/final/`) and the hand-off views (`build/views/`) |
 | `make test-model`, `make cases`, `make check-cases` | the model's tests, the cases it generates, and the committed cases against it |
 | `make function` | bench, coverage, mutants and goals in sign-off |
 | `make lanes` | the bench at 8 and 10 lanes, with the model's cases for each |
 | `make synth`, `make cells` | ORFS synthesis and the cell count by unit (`NUM_LANES=N` builds another lane count apart) |
 | `make floorplan`, `make place` | floorplan, scan replacement, power grid, placement and register cloning |
-| `make stage-stitch`, `stage-cts`, `stage-grt`, `stage-route`, `stage-final` | one back-end stage and those before it |
+| `make stage-stitch`, `stage-cts`, `stage-grt`, `stage-route`, `stage-eco`, `stage-final`, `stage-views` | one back-end stage and those before it |
 | `make scan-shift`, `four-state`, `netlist-latency`, `fanout-report`, `clock-report` | an own check on the final design; each has a `-fault` target that must see it fail |
 
 Stages rerun when the content of their inputs changes, and each saves a database under `build/STAGE/`. `THREADS`
 pins the thread count (default 4); `BUILD_DIR` puts a build elsewhere.
+
+The eco stage extracts the routed design with the kit's OpenRCX rules and scales the capacitance as sign-off does
+(1.12 at slow, 0.88 at fast), repairs slew, capacitance, fanout, setup and hold from those parasitics, and reroutes
+only the nets that changed. The final stage reports timing from the same scaled extraction.
+
+## Hand-off views
+
+`make layout` writes these into `build/final/` and `build/views/`:
+
+| view | file | note |
+|---|---|---|
+| layout | `final/meghna_sfd.gds`, `final/meghna_sfd.def` | no metal fill; signal routing on Metal2 to Metal5, supply on TopMetal1 |
+| database | `final/meghna_sfd.odb` | the file that sign-off reads |
+| netlist | `views/meghna_sfd.v` | fill cells left out |
+| parasitics | `final/meghna_sfd.spef`, and `.slow.spef`, `.fast.spef` with the corner's capacitance scale | OpenRCX with the kit's rules |
+| abstract | `views/meghna_sfd.lef` | pins, supply pins on TopMetal1, obstructions on the layers in use |
+| timing models | `views/meghna_sfd_slow.lib`, `views/meghna_sfd_fast.lib` | each written in a session with only its corner loaded, from the functional constraints without the ports' driving cells |
+| constraints | `views/meghna_sfd_func.sdc`, `views/meghna_sfd_common.sdc` | functional mode |
+| latency and fanout report | `final/latency.rpt`, `final/fanout.rpt` | from `make netlist-latency` and `make fanout-report` |
 
 ## Documents
 
