@@ -11,6 +11,9 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_setup_passes 10
 set eco_hold_buffer_percent 5
+# A driver on a failing path whose load lies farther than this gets a buffer beside it
+set eco_wire_limit 150
+set eco_wire_buffer sg13g2_buf_4
 
 # Parasitics of the routed design, which flow/extract.tcl wrote in a session of its own with each corner's
 # capacitance scale
@@ -51,6 +54,67 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Long wires on the paths that still fail: a buffer beside each driver whose load lies far away
+proc buffer_long_wires {distance_limit buffer_cell} {
+    set inserted 0
+    set done {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+        # The path lists its pins from the endpoint back to the clock source
+        set pins [lreverse [[$path_end path] pins]]
+        # Data pins only: those after the clock pin of the launching register
+        for {set first 0} {$first < [llength $pins]} {incr first} {
+            set term [sta::sta_to_db_pin [lindex $pins $first]]
+            if {$term ne "NULL" && [[[$term getInst] getMaster] isSequential] && [$term isOutputSignal]} {
+                break
+            }
+        }
+        if {$first == [llength $pins]} {
+            set first 0
+        }
+        set pins [lrange $pins $first end]
+        for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+            set driver [lindex $pins $i]
+            set load [lindex $pins [expr {$i + 1}]]
+            if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} {
+                continue
+            }
+            set driver_term [sta::sta_to_db_pin $driver]
+            set load_term [sta::sta_to_db_pin $load]
+            if {$driver_term eq "NULL" || $load_term eq "NULL"} {
+                continue
+            }
+            set driver_xy [[$driver_term getInst] getLocation]
+            set load_xy [[$load_term getInst] getLocation]
+            set distance [ord::dbu_to_microns [expr {abs([lindex $driver_xy 0] - [lindex $load_xy 0]) + \
+                abs([lindex $driver_xy 1] - [lindex $load_xy 1])}]]
+            set net [$driver_term getNet]
+            if {$distance > $distance_limit && [lsearch -exact $done [$net getName]] < 0} {
+                lappend done [$net getName]
+                puts [format "ECO: %s drives %.0f um to %s" [get_full_name $driver] $distance [get_full_name $load]]
+                # insert_buffer -net crashed here (insertBufferAfterDriver) on the routed database, so the
+                # buffer is made in the database
+                if {[llength [$net getBTerms]] == 0} {
+                    set name "eco_wire_buffer_$inserted"
+                    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $buffer_cell] $name]
+                    set buffered_net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $buffered_net
+                        }
+                    }
+                    [$buffer findITerm A] connect $net
+                    [$buffer findITerm X] connect $buffered_net
+                    $buffer setLocation [lindex $driver_xy 0] [lindex $driver_xy 1]
+                    $buffer setPlacementStatus PLACED
+                    incr inserted
+                }
+            }
+        }
+    }
+    puts "ECO: $inserted buffers beside drivers of long wires"
+}
+
 # Timing with sign-off's parasitics
 set ::clock_tree_built 1
 read_sdc constraints/meghna_sfd_func.sdc
@@ -73,6 +137,11 @@ set signatures_before [net_signatures]
 # Repair
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
+report_eco setup_repaired
+# Extraction still holds the old wire of a buffered net, so the repair that follows reads it pessimistically
+buffer_long_wires $eco_wire_limit $eco_wire_buffer
+report_eco long_wires_buffered
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
