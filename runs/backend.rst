@@ -185,4 +185,143 @@ figures through global routing:
      - no overflow; WNS -0.455 ns at global route, -0.117 ns (one path in the FI despreader) after repair; hold
        +0.093 ns; 567 diodes
 
-Detailed routing was running when this record was written.
+Detailed routing was stopped with the session that ran it, and the build was not finished.
+
+ECO on the release build's routing
+----------------------------------
+
+The release build's flow report read -0.164 ns at slow where sign-off read -0.471 ns on the same wires. Both
+extract with the kit's OpenRCX rules; sign-off then scales the capacitance by corner (its SPEF headers give
+``C_UNIT`` 1.12 pF at slow, 1.0 at typical and 0.88 at fast). The eco stage (commit ``400ce3b``) repairs from the
+same scaled extraction. It was tried on the release build's routed database, at 4 threads, in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - repair's own figures
+     - after rerouting, scaled extraction
+   * - changed nets left without parasitics (EST-0027: the resizer fell back to wire-load models)
+     - setup +0.059 ns, hold +0.050 ns; 23 buffers, 16 resized, 311 hold buffers
+     - setup -0.616 ns: a fanout buffer that repair sized as sg13g2_buf_1 drove 208 fF of new wire; hold +0.029 ns
+   * - placement estimates for the changed nets, extraction for the rest (committed)
+     - setup +0.036 ns, hold +0.050 ns; 23 buffers, 12 resized, 259 hold buffers
+     - setup -0.138 ns, TNS -0.437 ns (the same fanout net, now a buffer of the ECO's own); hold +0.002 ns;
+       one register at 11 loads (limit 8)
+
+Each trial rerouted about 400 nets: pin access 10 minutes, routing from 2,324 violations to none in five passes,
+one antenna round; 35 minutes in all. The extraction rewrites the routed wires of the database that it reads (a
+first attempt in one session stopped in the router with DRT-1010, non-orthogonal wires), so it runs in a session
+of its own (``flow/extract.tcl``).
+
+Whole run of the frozen RTL
+---------------------------
+
+``make signoff THREADS=8`` ran from a clean checkout of commit ``0f697d0`` through detailed routing. The eco, final
+and views stages did not exist at that commit: while routing ran, the checkout was brought to ``613af55``, whose
+stages up to routing have the same inputs, so make kept them. The first make then stopped at the final stage (which
+now reads the eco stage's database), and ``make signoff THREADS=8 RECORD=1`` went on from the routed database, with
+the pending list and sign-off settings of ``cb9e8cf``. That sign-off run found nothing failing under most pending
+rows, which sign-off counts as failures, so it was stopped after 45 minutes, before its DRC decks and its
+equivalence checks had reported. The pending list was cut to the one miss (``36e8415``) and the same make target ran
+again on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - synthesis, floorplan, scan replacement, power grid
+     - as in the CI run of ``3fdfcfc``
+     - 2 min
+   * - placement and cloning
+     - WNS -0.265 ns after placement, -0.074 ns (TNS -0.101 ns) after cloning; 59% utilization
+     - 14 min
+   * - clock trees and repair
+     - WNS -0.178 ns, TNS -0.343 ns; hold +0.080 ns; 168 split buffers; every SRAM clock within 0.152 ns of its
+       goal; 65% utilization
+     - 25 min
+   * - global routing and repair
+     - no overflow (Metal2 57.4%, Metal3 57.4%, Metal4 20.0%, Metal5 26.2%); WNS -0.253 ns, TNS -2.755 ns after
+       repair (the FI despreader and ``rpt_ready`` to the report slots); hold +0.052 ns; 34 diodes
+     - 13 min
+   * - detailed routing
+     - 22,898 violations after the first pass, none after the sixth; antenna violations 21, 2 and none after two
+       rounds of diodes and routing
+     - 54 min
+   * - eco
+     - from the scaled extraction: setup -0.224 ns, TNS -1.573 ns, hold +0.029 ns, 10 electrical misses before;
+       12 buffers, 8 resized cells and 2 hold buffers; 93 nets rerouted, no violation after three passes
+     - 24 min
+   * - final views, GDS, hand-off views
+     - the flow's report from the scaled extraction: setup -0.147 ns on one endpoint, hold +0.035 ns, no electrical
+       miss
+     - 4 min
+
+Sign-off of that run (``signoff run signoff/meghna_sfd.toml --record``, every check, both modes, three corners):
+
+.. code-block:: text
+
+    PASS  lock, design, size, bench, structure, placement, antenna, crossings, grid, coverage, macros,
+          parasitics, electrical, corners, exceptions, constrained, clocks, sdc, routing, power, lvs,
+          equiv, gatesim, ir, mutants
+    OPEN  slack        setup/func/slow_1p08V_125C: -0.14746 ns, fi_despread/chip_turn_im[2] to
+                       fi_despread/turn_product_im[20]; 1 of 23690 endpoints
+    FAIL  rtl          5804 of 10954 registers' next states differ from the RTL: report.generated_valid,
+                       search_ctrl.fi_pending_bin, ...; points.txt: 2 differ, 21 undecided, 5802 unmatched
+    DRC   front, back, wells, extra1, extra2, extra5: no marker; extra0 and extra4 still running after
+          40 CPU-minutes each when this record was written
+
+Own checks on the final design (``make signoff``'s own checks, beside the sign-off):
+
+.. code-block:: text
+
+    scan_shift: PASS, 8 chains, 11437 flops, 4768 cycles, 26707 bits checked, 0 mismatches
+    four_state: PASS, never unknown: 7 control outputs ... over 6587 cycles with 2 reports and 51 responses,
+                through both resets, the core reset alone and the AXI reset alone
+    netlist_latency: PASS, detect_latency_cycles 41 in every run, as on the RTL; 1927 s in all
+    fanout: PASS, 11437 register and 512 SRAM outputs within 24 loads, largest 24
+    clocks: FAIL, 1 misses: port register fi_transform/stage[1].line[1][90] of clk at slow is 0.255 ns
+            from the mean, window 0.220 ns
+    each check's planted fault: rejected
+
+The clock report on the final database (nominal extracted RC at every corner):
+
+.. code-block:: text
+
+    Standard cells over the core without macros: 56.7%; cells and macros over the core: 65.5%
+    clock     corner  registers     min    mean     max    skew   (latency at register clock pins, ns)
+    clk       slow      11121   2.343   2.605   3.008   0.665
+    clk       fast      11121   1.049   1.180   1.351   0.302
+    axi_clk   slow        316   2.688   2.774   2.914   0.226
+    axi_clk   fast        316   1.137   1.176   1.233   0.096
+    SRAM clock lead over its bank registers at slow, banks 0 to 7 (ns):
+              -0.515 -0.609 -0.690 -0.666 -0.562 -0.641 -0.788 -0.683
+    axi_clk minus clk at the crossing registers: +0.155 ns at slow, -0.010 ns at fast
+    clock pin slew at typical: 54 ps at most
+
+The release build's ``rtl`` failure had the same shape (5,900 registers, the same first names after the SRAM
+clock); it was put down to that build's SRAM clock fault, which ``equiv`` showed, but the fault is gone here and
+``rtl`` still fails while ``equiv`` and gate-level simulation pass. Its cause is open.
+
+Long-wire ECO
+-------------
+
+The one setup miss of the whole run lay on an ``sg13g2_xnor2_1`` in the FI despreader that drove 306 um of wire to a
+repair buffer, and the capture register's clock came 0.29 ns before the launching one's; ``repair_timing`` ended at
+-0.121 ns on it. Commit ``571b8ae`` adds a step to the eco stage: for each path still failing after setup repair,
+a driver whose load lies over 150 um away gets an ``sg13g2_buf_4`` beside it (made with odb, since
+``insert_buffer -net`` crashed in ``insertBufferAfterDriver`` on the routed database), and setup repair runs again.
+On the whole run's routed database, at 4 threads outside make:
+
+.. code-block:: text
+
+    ECO: fi_despread/_07971_/Y drives 306 um to fi_despread/place30495/A
+    ECO: fi_despread/place30495/X drives 167 um to fi_despread/turn_product_im[20]$_DFF_P_/D
+    ECO: 2 buffers beside drivers of long wires
+    ECO: 40 new or resized cells; 98 nets changed, 66 wires removed
+    after rerouting, the flow's scaled extraction: setup +0.053 ns, hold +0.035 ns, no electrical miss
+
+On the whole run the flow's final figure (-0.147 ns) equalled sign-off's, so the scaled extraction is the flow's
+best estimate of sign-off; the ECO's result has not been judged by sign-off yet.

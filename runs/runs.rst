@@ -75,10 +75,37 @@ of detailed routing.
      - core 4,291 by 858 um, 59% after placement
    * - `Build of the frozen RTL <backend.rst>`_
      - ``33dbd4f``
-     - global routing (detailed routing running)
+     - global routing (detailed routing stopped with its session)
      - -0.117 (global route)
      - -0.117 (global route)
      - +0.093 (global route)
      - 0
-     - not routed yet
+     - not routed
      - 65% after the tree
+   * - `ECO on the release build's routing <backend.rst>`_
+     - ``400ce3b`` eco stage on the routed database of ``2e5b55f``
+     - eco and final views
+     - -0.138 (flow, scaled extraction; -0.471 at sign-off before the ECO)
+     - -0.437
+     - +0.002
+     - 0
+     - 0
+     - 65%
+   * - `Whole run of the frozen RTL <backend.rst>`_
+     - ``613af55`` (stages to routing from ``0f697d0``), pending list of ``36e8415``
+     - GDS, hand-off views, own checks and the full sign-off (DRC decks running at this record)
+     - -0.147 (sign-off; the flow's final report gave the same)
+     - -0.147
+     - passes at sign-off; +0.035 in the flow
+     - 0
+     - 0
+     - 65.5% with macros, 56.7% without
+   * - `Long-wire ECO <backend.rst>`_
+     - ``571b8ae`` eco stage on the routed database of ``613af55``
+     - eco and final views (4 threads, outside make)
+     - +0.053 (flow, scaled extraction)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 65.5%

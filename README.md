@@ -8,56 +8,60 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed release build of `runs/backend.rst`: eight SRAMs in two rows along the long edges, the
-logic band between them, and the signal wires over it.
+The picture is the final database of the whole run of commit `613af55` (`runs/backend.rst`, section Whole run of
+the frozen RTL): eight SRAMs in two rows along the long edges, the logic band between them, and the signal wires
+over it. `flow/image.tcl` draws it.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (specification, section RTL freeze). The flow runs from synthesis
-to a GDS, and the release build has gone through every stage and the sign-off run; at the time of this record that
-run had finished every check but DRC, power, IR drop and the project checks (goals, faults, record), whose decks
-were still running. See "What is open" for what fails.
+The design is **not signed off**. The RTL is frozen (specification, section RTL freeze). `make signoff` has run from
+a clean checkout through every stage to the GDS and the hand-off views, the own checks and the full sign-off in both
+modes at the three corners. That run (the whole run of `613af55`, with the pending list of `36e8415`) fails one
+setup endpoint, which is listed, and the `rtl` check, which was not listed when it ran; its DRC decks had not all
+finished when this record was written. Commit `571b8ae` mends the setup miss in the eco stage; a build from it was
+running. See "What is open".
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | CI run of `83f8e6f` (frozen RTL), bench `test=workload` |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `613af55`, sign-off bench `test=workload` |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
-| Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0) | same run, every bench run |
-| Bench | every run passes against the model | 11 of 11 runs pass | same run |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | same run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | same run |
+| Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and `make netlist-latency` |
+| Bench | every run passes against the model | 11 of 11 runs pass on the RTL; gate-level simulation passes on both netlists | same run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI run of `83f8e6f`; sign-off coverage passes on `613af55` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | CI run of `83f8e6f`; sign-off mutants passes on `613af55` |
 | Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze |
-| Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um | same |
-| Placed timing | WNS no worse than -0.37 ns at slow | -0.074 ns (TNS -0.101 ns) after placement and cloning on the frozen RTL; +0.029 ns on the release build | CI run of `3fdfcfc`, `runs/placement.rst`; release build, `runs/backend.rst` |
-| Sign-off setup, func, slow | no negative slack | -0.471 ns, 35 of 23,690 endpoints, TNS -2.56 ns | release build, sign-off run |
-| Sign-off hold, every mode and corner | no negative slack | -0.054 ns worst in func (fast), -0.118 ns in shift (`axi_rst_n`) | same |
-| Routing | no overflow, no DRC marker | no overflow; router and sign-off routing check clean; antenna clean | same |
-| Clock pin slew at typical | at most 150 ps | 153.9 ps on 2 of 11,437 pins | same |
-| Gate-level simulation | every run on both netlists | synthesized netlist passes; final netlist fails 8 of 11 runs (bank 0's SRAM clock on a gated branch) | same |
-| Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | release build, `scripts/scan_shift.py` |
-| Register fanout after routing | at most 24 loads | 24 at most | release build, `scripts/fanout_report.tcl` |
-| LVS | every pin and port on its net | passes | release build, sign-off run |
-| DRC, IR drop, power | clean; IR at most 3% | not finished when this record was written; the decks that had finished found nothing | same |
+| Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um; 65.5% with macros at the end | same; `make clock-report` on `613af55` |
+| Setup, func, slow, sign-off | no negative slack | -0.147 ns on 1 of 23,690 endpoints (the FI despreader) | whole run of `613af55` |
+| Hold, every mode and corner, sign-off | no negative slack | passes | same |
+| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass | same |
+| Equivalence with the synthesized netlist | every register proved | passes | same |
+| Equivalence with the RTL (`rtl`) | every register proved | fails: 5,804 of 10,954 registers not proved equal | same |
+| Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same |
+| DRC | no marker | the front, back, wells and four extra decks: no marker; two extra decks still running at this record | same |
+| Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | same run, `make scan-shift` |
+| Four-state reset simulation | no control output unknown after each reset | passes | same run, `make four-state` |
+| Register fanout after routing | at most 24 loads | 24 at most | same run, `make fanout-report` |
+| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.52 to 0.79 ns | same run, `make clock-report` |
+| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.255 ns at slow on one register | same run, `make clock-report` (fails) |
+| Setup after the long-wire ECO | no negative slack | +0.053 ns, hold +0.035 ns (the flow's scaled extraction; not yet through sign-off) | eco stage of `571b8ae` on the routed database of `613af55`, `runs/backend.rst` |
 
 ## What is open
 
-- The release build (commit `2e5b55f`, RTL of `defb536`) is the first full pass, and it is not clean. Its sign-off
-  fails in structure, electrical, slack, clocks and gate-level simulation; every failing item stands in
-  `signoff/pending` with its figure. The flow changes that answer them (`f024b28` to `33dbd4f`) have not yet been
-  through a whole build: a build of `33dbd4f` was under way when this record was written.
-- The final netlist of the release build loses reports: the clock tree stage joined bank 0's SRAM clock gate to a
-  gated branch of the tree. `33dbd4f` restricts the join to the free-running tree.
-- The four-state simulation fails on the release build: `rpt_valid` is unknown from cycle 3336. The RTL freeze
-  (`0bb2687`) resets the pending FI job's offsets and carrier for this; that RTL has passed the bench and the
-  mutation check, but not yet the four-state simulation on a final netlist.
-- The clock report misses on the release build: SRAM clocks lead their bank registers by 0.10 to 0.93 ns, not
-  0.7 +- 0.2 ns, and one port register is 0.31 ns from the mean (the report holds it to 3% of the period).
-- `runs/signoff.csv` does not exist yet, so the sign-off's `record` check has nothing to compare.
+- `rtl` fails on the whole run of `613af55`: sign-off finds 2 registers whose next states differ from the RTL
+  (`report.generated_valid`, `search_ctrl.fi_pending_bin`), 21 undecided and 5,802 not matched, while the final
+  netlist equals the synthesized one (`equiv` passes) and both netlists pass every bench run. The release build's
+  `rtl` failure had the same shape; it was wrongly put down to that build's SRAM clock fault. The cause is not
+  known yet.
+- Setup misses by 0.147 ns on one endpoint in that run. The eco stage of `571b8ae` buffers long wires on failing
+  paths; on the same routed database it reads +0.053 ns, but no sign-off has judged it.
+- The own clock report holds port registers to 0.22 ns of the mean, tighter than sign-off's 500 ps; one register
+  in the FI transform is 0.255 ns from it at slow.
+- Two of the kit's extra DRC decks had run for over 40 CPU-minutes each without finishing when this record was
+  written, so the run's verdict and `runs/signoff.csv` are not in the repository.
 - The design is about twice the 33,000 cells of the requirements, and 11% over the limits' planned-size ceiling of
   66,000 cells, within the sign-off's size bar.
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre (specification,
   section Format indicator).
-- The hand-off views beyond the GDS, DEF, netlist and SPEF (LEF abstract, Liberty per corner) are not written yet.
 
 ## Using the repository
 
