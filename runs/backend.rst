@@ -303,7 +303,11 @@ The clock report on the final database (nominal extracted RC at every corner):
 
 The release build's ``rtl`` failure had the same shape (5,900 registers, the same first names after the SRAM
 clock); it was put down to that build's SRAM clock fault, which ``equiv`` showed, but the fault is gone here and
-``rtl`` still fails while ``equiv`` and gate-level simulation pass. Its cause is open.
+``rtl`` still fails while ``equiv`` and gate-level simulation pass. The check's ``points.txt`` shows why it cannot
+pair the designs' registers: it names the tracker's ``carrier[c].misses[k]`` after the AXI block's input port
+``axil_regs.miss_count[k]`` that they feed, and lists 26 names (``ingress.write_select[0..4]``,
+``fi_despread.step[0..4]`` and more) as found only in the RTL and only in the netlist at once. The pending list
+gives it as a tool problem.
 
 Long-wire ECO
 -------------
