@@ -9,10 +9,12 @@ patience = 3
 # Build folder; a trial build elsewhere is judged with -D build=FOLDER
 [vars]
 build = "build"
+# The netlist that equiv and rtl compare: -D database=synth/synth.odb judges the synthesized one
+database = "final/meghna_sfd.odb"
 
 [files]
 synth = "$build/synth/meghna_sfd.v"
-odb = "$build/final/meghna_sfd.odb"
+odb = "$build/$database"
 gds = "$build/final/meghna_sfd.gds"
 
 # Modes
@@ -58,3 +60,12 @@ reason = "the slave answers OKAY (0) or SLVERR (2) only, whose low bit is 0 (int
 what = "unread_input"
 names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "no register has a writable bit above bit 23, and bits not listed ignore writes (interface, section Registers)"
+
+# Registers that synthesis renames or removes
+[[retimed]]
+registers = ["fi_transform.stage[1].line*", "fi_transform.stage[2].line*"]
+reason = "synthesis packs the FI transform's 16- and 8-entry delay lines into two vectors each, whose bits reuse the entries' names: bit 19j+k of line[1] in the netlist is line[8+j][k] of the RTL in the first stage"
+
+[[retimed]]
+registers = ["report.arrival[1].data[61]", "report.arrival[1].data[62]", "report.arrival[2].data[63]"]
+reason = "these bits of the FI and loss report registers load the constant report type (3 and 4), and synthesis replaces the registers, which have no reset, by the constant"
