@@ -185,6 +185,14 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
        of its bank registers at slow; the two trees matched at the crossing registers; clock pin slew at typical
      - no tree, and one SRAM clock delayed (``make clock-report-fault``)
 
+``make signoff`` also runs ``make rtl-synthesized``, which is the sign-off's own ``rtl`` check with the synthesized
+netlist in place of the final one (``-D database=synth/synth.odb``). On the final netlist the check can't pair the
+registers of the RTL with those of the layout, which the pending list gives as a sign-off tool problem; on the
+synthesized netlist it pairs them and passes. ``equiv`` then proves the final netlist equal to the synthesized one.
+Two entries of ``[[retimed]]`` in the sign-off configuration name the registers that synthesis renames or removes:
+the FI transform's 16- and 8-entry delay lines, whose bits synthesis packs into two vectors under the names of the
+first two entries, and three bits of the FI and loss report registers that always load the constant report type.
+
 The Verilator runs use a copy of the kit's cell models in which the internal delayed copies of each flop's pins
 follow the pins, because Verilator ignores the timing checks that drive them. The Icarus run uses a copy in which
 each flop's outputs change in the non-blocking region, so that no flop behind a zero-delay clock tree samples a value
