@@ -69,9 +69,9 @@ yet says so.
        corner against a clock-to-output of 0.37 ns), which would need about 1,150 delay cells.
      - costs cells and area
      - Each SRAM clock is taken about 0.7 ns ahead of its bank registers by the clock tree; delay cells cover the rest.
-     - sign-off hold at every corner and ``scripts/clock_report.tcl``; on the whole run of ``613af55``
-       (``runs/backend.rst``) the SRAM clocks lead their bank registers by 0.52 to 0.79 ns at slow and sign-off hold
-       passes in both modes at every corner
+     - sign-off hold at every corner and ``scripts/clock_report.tcl``; on the whole run of ``639f4f1``
+       (``runs/backend.rst``) the SRAM clocks lead their bank registers by 0.51 to 0.78 ns at slow and sign-off hold
+       passes in both modes at every corner (+0.034 ns at the least, at an SRAM data input)
    * - 9
      - All 34 Msym/s on one carrier with 8 lanes: 4.4 writes during a block's 70 reads give 9.3 cycles per offset.
      - breaks throughput for one traffic mix
@@ -94,7 +94,7 @@ yet says so.
      - breaks function in the chip
      - The specification bounds the skew between the two clock ports at 100 ps, and the constraints add it to the setup
        and hold uncertainty of every path between the two clocks.
-     - the func SDC's inter-clock uncertainty, held by ``signoff run --early`` in CI; on the whole run of ``613af55``
+     - the func SDC's inter-clock uncertainty, held by ``signoff run --early`` in CI; on the whole run of ``639f4f1``
        the sdc check passes and every path between the two clocks meets setup and hold at sign-off
    * - 12
      - Report credits do not balance: a lost job holds no credit but its report needs an entry, and an acquisition block

@@ -329,3 +329,48 @@ On the whole run's routed database, at 4 threads outside make:
 
 On the whole run the flow's final figure (-0.147 ns) equalled sign-off's, so the scaled extraction is the flow's
 best estimate of sign-off; the ECO's result has not been judged by sign-off yet.
+
+Whole run with the long-wire ECO
+--------------------------------
+
+``make signoff THREADS=8 RECORD=1`` ran from a clean checkout of commit ``67571fa`` on a new machine, with an empty
+build folder. While detailed routing ran, the checkout was brought to ``639f4f1``, which adds the ``[[retimed]]``
+entries, the ``rtl-synthesized`` check and the new pending row; no stage's inputs differ between the two commits, so
+the stages ran once. Up to the clock tree every figure equalled the whole run of ``613af55``; from global routing on
+they differ, since the global router's repair at 8 threads does not repeat exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - synthesis, floorplan, scan replacement, power grid
+     - as before
+     - 2 min
+   * - placement and cloning
+     - WNS -0.265 ns after placement, -0.074 ns (TNS -0.101 ns) after cloning
+     - 12 min
+   * - clock trees and repair
+     - WNS -0.178 ns, TNS -0.343 ns; hold +0.080 ns; 65% utilization
+     - 22 min
+   * - global routing and repair
+     - before repair WNS -0.455 ns, TNS -14.0 ns, hold -0.198 ns; after 189 buffers and 3 hold buffers WNS
+       -0.218 ns, TNS -3.020 ns, hold +0.056 ns; no overflow (Metal2 57.4%, Metal3 57.4%, Metal4 20.0%, Metal5
+       26.3%); 66 jumpers and 591 diodes for antennas
+     - 14 min
+   * - detailed routing
+     - 23,344 violations after the first pass, none after the ninth; one round of antenna repair (18 nets, 18
+       diodes), then none
+     - 53 min
+   * - eco
+     - from the scaled extraction before: setup -0.175 ns, TNS -0.525 ns, hold +0.021 ns, 13 electrical misses;
+       repair of 16 buffers and 1 resized cell, setup repair of 12 buffers and 9 resized cells (-0.109 ns), two
+       long-wire buffers on the FI despreader's path, 7 more buffers and 2 hold buffers; 114 nets rerouted
+     - 30 min
+   * - final views, GDS, hand-off views
+     - the flow's report from the scaled extraction: setup +0.027 ns, hold +0.034 ns
+     - 5 min
+
+Within the eco session the figures after the long-wire buffers read worse (-0.349 ns), since the new nets have
+only placement estimates there; once the design was routed and extracted again, the final stage read +0.027 ns.

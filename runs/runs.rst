@@ -109,3 +109,12 @@ of detailed routing.
      - 0
      - 0
      - 65.5%
+   * - `Whole run with the long-wire ECO <backend.rst>`_
+     - ``639f4f1`` (checkout of ``67571fa`` brought forward during routing), clean build folder
+     - GDS, hand-off views, own checks and the full sign-off (``make signoff THREADS=8 RECORD=1``)
+     - +0.027 (sign-off; the flow's final report gave the same)
+     - 0
+     - +0.034 at sign-off
+     - 0
+     - 0
+     - 65.5% with macros, 56.7% without
