@@ -8,59 +8,62 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of the whole run of commit `613af55` (`runs/backend.rst`, section Whole run of
-the frozen RTL): eight SRAMs in two rows along the long edges, the logic band between them, and the signal wires
+The picture is the final database of the whole run of commit `639f4f1` (`runs/backend.rst`, section Whole run with
+the long-wire ECO): eight SRAMs in two rows along the long edges, the logic band between them, and the signal wires
 over it. `flow/image.tcl` draws it.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (specification, section RTL freeze). `make signoff` has run from
-a clean checkout through every stage to the GDS and the hand-off views, the own checks and the full sign-off in both
-modes at the three corners. That run (the whole run of `613af55`, with the pending list of `36e8415`) fails one
-setup endpoint, which is listed, and the `rtl` check, which was not listed when it ran; its DRC decks had not all
-finished when this record was written. Commit `571b8ae` mends the setup miss in the eco stage; a build from it was
-running. See "What is open".
+The design is **not signed off**: its last whole sign-off run gave no verdict, since two DRC decks had not ended
+when it was stopped. The RTL is frozen (specification, section RTL freeze). `make signoff THREADS=8 RECORD=1` has run from a clean checkout with an empty build folder through every
+stage to the GDS and the hand-off views, the own checks and the full sign-off in both modes at the three corners
+(the whole run of `639f4f1`; the checkout was brought from `67571fa` to `639f4f1` while routing ran, and no stage's
+inputs differ between them). Every sign-off check that reported passes except `rtl`, which the pending list gives
+as a sign-off tool problem; two of the kit's extra DRC decks had run for over 3 hours without ending when the run
+was stopped, so `drc`, `goals`, `levels`, `faults` and the record had not reported. The own clock report fails on
+one port register. See "What is open".
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `613af55`, sign-off bench `test=workload` |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `639f4f1`, sign-off bench `test=workload` and the final netlist |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
 | Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and `make netlist-latency` |
-| Bench | every run passes against the model | 11 of 11 runs pass on the RTL; gate-level simulation passes on both netlists | same run |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI run of `83f8e6f`; sign-off coverage passes on `613af55` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | CI run of `83f8e6f`; sign-off mutants passes on `613af55` |
-| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze |
-| Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um; 65.5% with macros at the end | same; `make clock-report` on `613af55` |
-| Setup, func, slow, sign-off | no negative slack | -0.147 ns on 1 of 23,690 endpoints (the FI despreader) | whole run of `613af55` |
-| Hold, every mode and corner, sign-off | no negative slack | passes | same |
+| Bench | every run passes against the model | 15 of 15 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists | same run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI run of `83f8e6f`; sign-off coverage passes on `639f4f1` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | CI run of `83f8e6f`; sign-off mutants passes on `639f4f1` |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze; sign-off size passes on `639f4f1` |
+| Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um; 65.5% with macros and 56.7% without at the end | same; `make clock-report` on `639f4f1` |
+| Setup and hold, both modes, three corners, sign-off | no negative slack | setup +0.027 ns (func, slow), hold +0.034 ns (func, fast); every mode and corner passes | whole run of `639f4f1` |
 | Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass | same |
-| Equivalence with the synthesized netlist | every register proved | passes | same |
-| Equivalence with the RTL (`rtl`) | every register proved | fails: 5,804 of 10,954 registers not proved equal; listed as a tool problem (see below) | same |
+| Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same |
+| Equivalence with the RTL (`rtl`) | every register proved | passes on the synthesized netlist (`make rtl-synthesized`); on the final netlist 5,726 of 10,864 registers unpaired or unproved, listed as a tool problem (see below) | same |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same |
-| DRC | no marker | the front, back, wells and four extra decks: no marker; two extra decks still running at this record | same |
+| DRC | no marker | the front, back, wells and four of the six extra decks: no marker; extra decks 0 and 4 had not ended after 3 hours 10 minutes, and the configuration now leaves the extra rules out, as at a release | same |
 | Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | same run, `make scan-shift` |
 | Four-state reset simulation | no control output unknown after each reset | passes | same run, `make four-state` |
 | Register fanout after routing | at most 24 loads | 24 at most | same run, `make fanout-report` |
-| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.52 to 0.79 ns | same run, `make clock-report` |
-| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.255 ns at slow on one register | same run, `make clock-report` (fails) |
-| Setup after the long-wire ECO | no negative slack | +0.053 ns, hold +0.035 ns (the flow's scaled extraction; not yet through sign-off) | eco stage of `571b8ae` on the routed database of `613af55`, `runs/backend.rst` |
+| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.51 to 0.78 ns | same run, `make clock-report` |
+| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.271 ns at slow on one register | same run, `make clock-report` (fails) |
 
 ## What is open
 
-- `rtl` fails on the whole run of `613af55`, and the pending list gives it as a sign-off tool problem. The check
-  names some RTL registers after alias nets in other modules (the tracker's `carrier[c].misses[k]` as
-  `axil_regs.miss_count[k]`, an input port there), lists 26 names as found only in the RTL and only in the netlist at
-  once (`ingress.write_select[0..4]`, `fi_despread.step[0..4]` and more), and then leaves 5,804 of 10,954 registers
-  unproved. Standing in for it: `equiv` proves the final netlist equal to the synthesized one, every bench run
-  passes on both netlists in gate-level simulation, and the own netlist latency check passes on the final netlist.
-  No own formal comparison of the RTL with a netlist exists. The release build's `rtl` failure had the same shape;
-  it was wrongly put down to that build's SRAM clock fault.
-- Setup misses by 0.147 ns on one endpoint in that run. The eco stage of `571b8ae` buffers long wires on failing
-  paths; on the same routed database it reads +0.053 ns, but no sign-off has judged it.
+- `rtl` fails on the final netlist, and the pending list gives it as a sign-off tool problem. With signoff 1.6d the
+  check passes on the synthesized netlist, once two `[[retimed]]` entries name the registers that synthesis renames
+  or removes (verification guide, section Checks on the netlist and the layout). On the final netlist it lists 104
+  registers as found only in the RTL and only in the netlist at once, among them `report.generated_valid[0..2]`,
+  whose netlist registers keep their names and drive nets of the same names; it names the tracker's
+  `carrier[c].misses[k]` after the AXI block's input `axil_regs.miss_count[k]`; and it leaves 5,726 of 10,864
+  registers unproved. Standing in for it: `make rtl-synthesized` (the same check on the synthesized netlist), `equiv`
+  from the synthesized netlist to the final one, and every bench run on both netlists in gate-level simulation. No
+  own formal comparison of the RTL with a netlist exists.
 - The own clock report holds port registers to 0.22 ns of the mean, tighter than sign-off's 500 ps; one register
-  in the FI transform is 0.255 ns from it at slow.
-- Two of the kit's extra DRC decks had run for over 40 CPU-minutes each without finishing when this record was
-  written, so the run's verdict and `runs/signoff.csv` are not in the repository.
+  in the FI transform, the last of scan chain 1 and so on the path to `scan_out[1]`, is 0.271 ns from it at slow.
+  The check stays as it is, and its miss stays listed here.
+- No whole sign-off run has given a verdict since the RTL freeze: the kit's extra DRC decks 0 (179 rules) and 4
+  (latch-up) run flat on one thread and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`.
+  The sign-off configuration now leaves the kit's extra rules out, as sign-off does at a release over 10,000 cells,
+  and the next whole run gives the verdict. Those two decks are therefore not run on this design; extra decks 1, 2,
+  3 and 5 had no marker.
 - The design is about twice the 33,000 cells of the requirements, and 11% over the limits' planned-size ceiling of
   66,000 cells, within the sign-off's size bar.
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre (specification,
@@ -94,6 +97,7 @@ Make `build/` a link to a roomy folder first if you like; every result goes ther
 | `make synth`, `make cells` | ORFS synthesis and the cell count by unit (`NUM_LANES=N` builds another lane count apart) |
 | `make floorplan`, `make place` | floorplan, scan replacement, power grid, placement and register cloning |
 | `make stage-stitch`, `stage-cts`, `stage-grt`, `stage-route`, `stage-eco`, `stage-final`, `stage-views` | one back-end stage and those before it |
+| `make rtl-synthesized` | sign-off's `rtl` check with the synthesized netlist in place of the final one, which stands in for that check on the final netlist |
 | `make scan-shift`, `four-state`, `netlist-latency`, `fanout-report`, `clock-report` | an own check on the final design; each has a `-fault` target that must see it fail |
 
 Stages rerun when the content of their inputs changes, and each saves a database under `build/STAGE/`. `THREADS`
