@@ -428,6 +428,6 @@ The clock report on the final database (nominal extracted RC at every corner):
     axi_clk minus clk at the crossing registers: +0.160 ns at slow, -0.007 ns at fast
     clock pin slew at typical: 52 ps at most
 
-The run was stopped before those two decks ended, so it gave no verdict and wrote no ``runs/signoff.csv``. Since the two extra
-DRC decks had not ended after more than 3 hours here, nor in the whole run of ``613af55``, the sign-off
+The run was stopped before those two decks ended, so it gave no verdict and wrote no ``runs/signoff.csv``. Since the
+two extra DRC decks had not ended after more than 3 hours here, nor in the whole run of ``613af55``, the sign-off
 configuration now leaves the kit's extra rules out, as sign-off does at a release over 10,000 cells.
