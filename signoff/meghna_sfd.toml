@@ -48,7 +48,7 @@ reason = "each reset port is synchronised on both edges by two flip-flops withou
 [[fault]]
 patch = "tests/faults/asynchronous_reset_sync.patch"
 command = "python3 scripts/check_resets.py"
-says = "asynchronous clear"
+says = "FAIL, registers with an asynchronous clear or set"
 
 # Ports that the register map leaves constant or unread
 [[allow]]
