@@ -265,7 +265,7 @@ check-resets:
 	@if $(PYTHON) build/fault-resets/scripts/check_resets.py > build/fault-resets/check.log 2>&1; then \
 	    cat build/fault-resets/check.log; echo "check-resets: FAILED, the asynchronous synchroniser passed"; exit 1; \
 	fi
-	@grep "asynchronous clear" build/fault-resets/check.log
+	@grep "FAIL, registers with an asynchronous clear or set" build/fault-resets/check.log
 	@echo "check-resets: PASS, the check rejects the asynchronously asserted synchroniser"
 
 # Bench at the other lane counts, which the sign-off bench can't set

@@ -158,7 +158,8 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
    * - ``scripts/check_resets.py``
      - no register is cleared or set without a clock edge, and each reset port passes two flip-flops without
        asynchronous clear
-     - the plan's asynchronously asserted synchroniser (``make check-resets``)
+     - the plan's asynchronously asserted synchroniser (``make check-resets``, and sign-off's ``faults``, which
+       expects the check's failure line)
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-outs, pin sides, SRAM orientations, scan flops and routing layers of the placed design
      - one SRAM turned (``make check-floorplan-fault``)

@@ -431,3 +431,48 @@ The clock report on the final database (nominal extracted RC at every corner):
 The run was stopped before those two decks ended, so it gave no verdict and wrote no ``runs/signoff.csv``. Since the
 two extra DRC decks had not ended after more than 3 hours here, nor in the whole run of ``613af55``, the sign-off
 configuration now leaves the kit's extra rules out, as sign-off does at a release over 10,000 cells.
+
+Sign-off of the whole run with the long-wire ECO
+------------------------------------------------
+
+``make signoff THREADS=8 RECORD=1`` ran again on the build folder of the whole run of ``639f4f1``, at commit
+``40dc115``. No stage's inputs had changed, so every stage kept its database, and the own checks and the full
+sign-off ran on the final design of that run. The sign-off configuration left the kit's extra DRC rules out. A first
+attempt at ``86bd687`` ended in SIGNOFF FAIL on ``faults`` alone: the project's planted fault in the reset
+synchroniser expected the words "asynchronous clear", which the reset check also prints when it passes. The fault now
+expects the check's failure line, and it fails the check as it should.
+
+.. code-block:: text
+
+    PASS  lock, design, size, bench, structure, antenna, crossings, coverage, placement, grid, macros,
+          parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc, routing, lvs, drc,
+          equiv, power, gatesim, mutants, ir, goals, faults
+    N/A   frozen, rebuilt, levels, record (19 figures written to runs/signoff.csv)
+    OPEN  rtl          5 of 6 items passed, 1823 s (pending as a tool problem)
+    SIGNOFF OPEN meghna_sfd (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, record
+
+    worst slack (ns)   setup    hold
+    func  slow        +0.027  +0.144
+    func  typical     +1.558  +0.075
+    func  fast        +2.409  +0.034
+    shift slow        +4.510  +0.144
+    shift typical     +5.835  +0.075
+    shift fast        +6.554  +0.034
+
+    coverage 99.5% of lines, 98.6% of branches; mutants 100%, 100% in control logic
+    clock skew 0.709 ns, port skew 0.429 ns, clock slew 52 ps; 68.1 mW on the workload; IR drop 0.11%
+    72,908 logic cells, 11,099 registers; 5.42 m of wire; 0 router violations; 0 DRC markers
+
+The whole sign-off took 31 minutes on 8 threads; ``rtl`` (30 minutes) set its length.
+
+The own checks beside it gave the same results as in the whole run of ``639f4f1``: ``rtl-synthesized``,
+``scan-shift``, ``four-state``, ``netlist-latency`` (41 cycles) and ``fanout-report`` (24 loads at most) pass, each
+planted fault is rejected, and ``clock-report`` fails on the port register
+``fi_transform/stage[1].line[1][90]`` (0.271 ns from the mean at slow, window 0.220 ns), so ``make signoff`` exits
+with an error.
+
+That register is the last of scan chain 1 and drives ``scan_out[1]``. The latency of every register behind the FI
+transform's stage-1 clock gate was read from the final database with nominal extracted RC at slow: its 42 leaves
+arrive between 2.847 and 2.887 ns, 0.240 to 0.280 ns after the mean of 2.607 ns over all registers of ``clk``. No
+leaf of that gate is inside the window, so an ECO that moves the register to another leaf would not bring it in; the
+remedy lies in the clock tree's balance of that gate against the free branches, at the tree stage.

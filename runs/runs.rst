@@ -7,6 +7,9 @@ stage, from the flow's own parasitics; rows that reach sign-off give sign-off's 
 the global router's (or, before routing, the placer's estimate), and DRC is the router's violation count at the end
 of detailed routing.
 
+``runs/signoff.csv`` holds the figures of the last sign-off run with ``--record`` (``make signoff RECORD=1``); the
+sign-off command writes it, and no file of the project edits it.
+
 .. list-table::
    :header-rows: 1
 
@@ -115,6 +118,15 @@ of detailed routing.
      - +0.027 (sign-off; the flow's final report gave the same)
      - 0
      - +0.034 at sign-off
+     - 0
+     - 0
+     - 65.5% with macros, 56.7% without
+   * - `Sign-off of the whole run with the long-wire ECO <backend.rst>`_
+     - ``40dc115`` on the build folder of the whole run of ``639f4f1`` (no stage's inputs changed)
+     - own checks and the full sign-off: SIGNOFF OPEN, ``rtl`` pending
+     - +0.027 (sign-off)
+     - 0
+     - +0.034 (sign-off)
      - 0
      - 0
      - 65.5% with macros, 56.7% without

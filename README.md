@@ -14,36 +14,36 @@ over it. `flow/image.tcl` draws it.
 
 ## Status
 
-The design is **not signed off**: its last whole sign-off run gave no verdict, since two DRC decks had not ended
-when it was stopped. The RTL is frozen (specification, section RTL freeze). `make signoff THREADS=8 RECORD=1` has run from a clean checkout with an empty build folder through every
-stage to the GDS and the hand-off views, the own checks and the full sign-off in both modes at the three corners
-(the whole run of `639f4f1`; the checkout was brought from `67571fa` to `639f4f1` while routing ran, and no stage's
-inputs differ between them). Every sign-off check that reported passes except `rtl`, which the pending list gives
-as a sign-off tool problem; two of the kit's extra DRC decks had run for over 3 hours without ending when the run
-was stopped, so `drc`, `goals`, `levels`, `faults` and the record had not reported. The own clock report fails on
-one port register. See "What is open".
+The design is **not signed off**: the sign-off verdict is SIGNOFF OPEN, with `rtl` as the only open check, which
+the pending list gives as a sign-off tool problem. The RTL is frozen (specification, section RTL freeze).
+`make signoff THREADS=8 RECORD=1` has built every stage from a clean checkout with an empty build folder to the GDS
+and the hand-off views (the whole run of `639f4f1`), and the full sign-off in both modes at the three corners then
+ran on that build at commit `40dc115`, whose changes touch no stage's inputs. That sign-off passed 29 checks, left
+`rtl` open and found `frozen`, `rebuilt`, `levels` and `record` not applicable; its figures stand in
+`runs/signoff.csv`. The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells. Of the
+own checks, the clock report fails on one port register. See "What is open".
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `639f4f1`, sign-off bench `test=workload` and the final netlist |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `639f4f1` and its sign-off at `40dc115`: bench `test=workload` on the RTL and the final netlist |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
-| Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and `make netlist-latency` |
+| Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and the own check `make netlist-latency` |
 | Bench | every run passes against the model | 15 of 15 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists | same run |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI run of `83f8e6f`; sign-off coverage passes on `639f4f1` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | CI run of `83f8e6f`; sign-off mutants passes on `639f4f1` |
-| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze; sign-off size passes on `639f4f1` |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off of the whole run of `639f4f1` at `40dc115` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (100%, and 100% in control logic) | same sign-off |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze; sign-off `size` passes in the same sign-off (72,908 logic cells) |
 | Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um; 65.5% with macros and 56.7% without at the end | same; `make clock-report` on `639f4f1` |
-| Setup and hold, both modes, three corners, sign-off | no negative slack | setup +0.027 ns (func, slow), hold +0.034 ns (func, fast); every mode and corner passes | whole run of `639f4f1` |
-| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass | same |
+| Setup and hold, both modes, three corners, sign-off | no negative slack | setup +0.027 ns (func, slow), hold +0.034 ns (func and shift, fast); shift setup +4.51 ns at slow; every mode and corner passes | same sign-off |
+| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: clock slew 52 ps, port skew 0.429 ns, 68.1 mW on the workload, IR drop 0.11% | same sign-off |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same |
 | Equivalence with the RTL (`rtl`) | every register proved | passes on the synthesized netlist (`make rtl-synthesized`); on the final netlist 5,726 of 10,864 registers unpaired or unproved, listed as a tool problem (see below) | same |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same |
-| DRC | no marker | the front, back, wells and four of the six extra decks: no marker; extra decks 0 and 4 had not ended after 3 hours 10 minutes, and the configuration now leaves the extra rules out, as at a release | same |
-| Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | same run, `make scan-shift` |
-| Four-state reset simulation | no control output unknown after each reset | passes | same run, `make four-state` |
-| Register fanout after routing | at most 24 loads | 24 at most | same run, `make fanout-report` |
-| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.51 to 0.78 ns | same run, `make clock-report` |
-| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.271 ns at slow on one register | same run, `make clock-report` (fails) |
+| DRC | no marker | `drc` passes: the front, back and wells decks, no marker; the kit's extra rules left out (see below) | same sign-off |
+| Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | own checks of the same `make signoff`, `make scan-shift` |
+| Four-state reset simulation | no control output unknown after each reset | passes | own checks of the same `make signoff`, `make four-state` |
+| Register fanout after routing | at most 24 loads | 24 at most | own checks of the same `make signoff`, `make fanout-report` |
+| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.51 to 0.78 ns | own checks of the same `make signoff`, `make clock-report` |
+| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.271 ns at slow on one register | own checks of the same `make signoff`, `make clock-report` (fails) |
 
 ## What is open
 
@@ -56,14 +56,16 @@ one port register. See "What is open".
   registers unproved. Standing in for it: `make rtl-synthesized` (the same check on the synthesized netlist), `equiv`
   from the synthesized netlist to the final one, and every bench run on both netlists in gate-level simulation. No
   own formal comparison of the RTL with a netlist exists.
-- The own clock report holds port registers to 0.22 ns of the mean, tighter than sign-off's 500 ps; one register
-  in the FI transform, the last of scan chain 1 and so on the path to `scan_out[1]`, is 0.271 ns from it at slow.
-  The check stays as it is, and its miss stays listed here.
-- No whole sign-off run has given a verdict since the RTL freeze: the kit's extra DRC decks 0 (179 rules) and 4
-  (latch-up) run flat on one thread and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`.
-  The sign-off configuration now leaves the kit's extra rules out, as sign-off does at a release over 10,000 cells,
-  and the next whole run gives the verdict. Those two decks are therefore not run on this design; extra decks 1, 2,
-  3 and 5 had no marker.
+- The own clock report holds port registers to 0.22 ns of the mean, tighter than sign-off's 500 ps (sign-off's
+  port skew is 0.429 ns); one register in the FI transform, the last of scan chain 1 and so on the path to
+  `scan_out[1]`, is 0.271 ns from it at slow. Every leaf of that unit's stage-1 clock gate arrives 0.24 to 0.28 ns
+  after the mean, so moving the register to another leaf in an ECO does not bring it in; the remedy lies in the
+  clock tree's balance of that gate against the free branches. The check stays as it is, and its miss stays listed
+  here.
+- The kit's extra DRC decks are not run on this design. Decks 0 (179 rules) and 4 (latch-up) run flat on one thread
+  and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`, so the sign-off configuration leaves
+  the kit's extra rules out, as sign-off does at a release over 10,000 cells. Extra decks 1, 2, 3 and 5 ran in the
+  whole run of `639f4f1` and had no marker.
 - The design is about twice the 33,000 cells of the requirements, and 11% over the limits' planned-size ceiling of
   66,000 cells, within the sign-off's size bar.
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre (specification,
