@@ -476,3 +476,97 @@ transform's stage-1 clock gate was read from the final database with nominal ext
 arrive between 2.847 and 2.887 ns, 0.240 to 0.280 ns after the mean of 2.607 ns over all registers of ``clk``. No
 leaf of that gate is inside the window, so an ECO that moves the register to another leaf would not bring it in; the
 remedy lies in the clock tree's balance of that gate against the free branches, at the tree stage.
+
+Whole run of d2fe3b2
+--------------------
+
+``make signoff THREADS=8 RECORD=1`` ran in one go from a clean checkout of commit ``d2fe3b2`` with an empty build
+folder: every stage to the GDS and the hand-off views, then the own checks beside the full sign-off. The RTL, the
+constraints and the flow are those of the whole run of ``639f4f1``. Up to the clock tree the figures equal that run's;
+from global routing on they differ, since the global router's repair at 8 threads does not repeat exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - synthesis, floorplan, scan replacement, power grid
+     - as before
+     - 2 min
+   * - placement and cloning
+     - WNS -0.265 ns after placement, -0.074 ns (TNS -0.101 ns) after cloning
+     - 13 min
+   * - clock trees and repair
+     - WNS -0.178 ns, TNS -0.343 ns; hold +0.080 ns
+     - 28 min
+   * - global routing and repair
+     - before repair WNS -0.454 ns, TNS -14.3 ns, hold -0.200 ns; after 170 buffers, 418 resized cells and 3 hold
+       buffers WNS -0.218 ns, TNS -2.651 ns, hold +0.056 ns; no overflow (Metal2 57.4%, Metal3 57.4%, Metal4 20.0%,
+       Metal5 26.3%); 62 jumpers and 586 diodes for antennas
+     - 14 min
+   * - detailed routing
+     - 23,488 violations after the first pass, none after the ninth; three rounds of antenna repair (31, 9 and 1
+       diodes), each routed clean again
+     - 79 min
+   * - eco
+     - from the scaled extraction before: setup -0.339 ns, TNS -6.087 ns, hold +0.020 ns, 15 electrical misses;
+       repair of 17 buffers and 1 resized cell, setup repair of 20 buffers, 4 resized cells and 2 removed buffers
+       (-0.120 ns), the two long-wire buffers, 5 more buffers and 3 hold buffers; 54 new or resized cells, 113 nets
+       rerouted
+     - 28 min
+   * - final views, GDS, hand-off views
+     - the flow's report from the scaled extraction: setup +0.011 ns, hold +0.031 ns
+     - 8 min
+
+Sign-off (``signoff run signoff/meghna_sfd.toml --record``, every check, both modes, three corners; 31 minutes):
+
+.. code-block:: text
+
+    PASS  lock, design, size, bench, structure, antenna, crossings, coverage, grid, placement, parasitics,
+          electrical, slack, corners, exceptions, constrained, clocks, sdc, macros, drc, routing, equiv,
+          gatesim, lvs, mutants, power, ir, goals, faults
+    N/A   frozen, rebuilt, levels, record (19 figures written to runs/signoff.csv)
+    OPEN  rtl          5 of 6 items passed, 1623 s: 5726 of 10864 registers' next states differ from the RTL
+                       (pending as a tool problem)
+    SIGNOFF OPEN meghna_sfd (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, record
+
+    worst slack (ns)   setup    hold
+    func  slow        +0.012  +0.146
+    func  typical     +1.573  +0.076
+    func  fast        +2.427  +0.032
+    shift slow        +4.643  +0.145
+    shift typical     +5.917  +0.076
+    shift fast        +6.606  +0.032
+
+    coverage 99.5% of lines, 98.6% of branches; mutants 100%, 100% in control logic
+    clock skew 0.705 ns, port skew 0.425 ns, clock slew 53 ps; 68.1 mW on the workload; IR drop 0.11%
+    72,908 logic cells, 11,099 registers; 5.42 m of wire; 0 router violations; 0 DRC markers
+
+Own checks beside it (``make signoff``'s own checks, 4 threads):
+
+.. code-block:: text
+
+    rtl-synthesized: PASS (7 of 7 items)
+    scan_shift: PASS, 8 chains, 11437 flops, 4768 cycles, 26707 bits checked, 0 mismatches
+    four_state: PASS, never unknown: 7 control outputs and the responses while valid, through both resets,
+                the core reset alone and the AXI reset alone
+    netlist_latency: PASS, detect_latency_cycles 41 in every run, as on the RTL; 1925 s in all
+    fanout: PASS, 11437 register and 512 SRAM outputs within 24 loads, largest 24
+    clocks: FAIL, 1 misses: port register fi_transform/stage[1].line[1][90] of clk at slow is 0.269 ns
+            from the mean, window 0.220 ns
+
+The clock report on the final database (nominal extracted RC at every corner):
+
+.. code-block:: text
+
+    Standard cells over the core without macros: 56.7%; cells and macros over the core: 65.5%
+    clock     corner  registers     min    mean     max    skew   (latency at register clock pins, ns)
+    clk       slow      11121   2.335   2.605   3.021   0.686
+    clk       fast      11121   1.058   1.180   1.363   0.305
+    axi_clk   slow        316   2.694   2.777   2.924   0.230
+    axi_clk   fast        316   1.140   1.178   1.239   0.098
+    SRAM clock lead over its bank registers at slow, banks 0 to 7 (ns):
+              -0.517 -0.585 -0.689 -0.658 -0.572 -0.639 -0.776 -0.686
+    axi_clk minus clk at the crossing registers: +0.160 ns at slow, -0.009 ns at fast
+    clock pin slew at typical: 53 ps at most

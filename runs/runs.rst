@@ -130,3 +130,12 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 65.5% with macros, 56.7% without
+   * - `Whole run of d2fe3b2 <backend.rst>`_
+     - ``d2fe3b2``, clean checkout and empty build folder, one ``make signoff THREADS=8 RECORD=1``
+     - GDS, hand-off views, own checks and the full sign-off: SIGNOFF OPEN, ``rtl`` pending
+     - +0.012 (sign-off; the flow's final report gave +0.011)
+     - 0
+     - +0.032 at sign-off
+     - 0
+     - 0
+     - 65.5% with macros, 56.7% without

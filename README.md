@@ -8,42 +8,42 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of the whole run of commit `639f4f1` (`runs/backend.rst`, section Whole run with
-the long-wire ECO): eight SRAMs in two rows along the long edges, the logic band between them, and the signal wires
-over it. `flow/image.tcl` draws it.
+The picture is the final database of the whole run of commit `d2fe3b2` (`runs/backend.rst`, section Whole run of
+d2fe3b2): eight SRAMs in two rows along the long edges, the logic band between them, and the signal wires over it.
+`flow/image.tcl` draws it.
 
 ## Status
 
 The design is **not signed off**: the sign-off verdict is SIGNOFF OPEN, with `rtl` as the only open check, which
 the pending list gives as a sign-off tool problem. The RTL is frozen (specification, section RTL freeze).
-`make signoff THREADS=8 RECORD=1` has built every stage from a clean checkout with an empty build folder to the GDS
-and the hand-off views (the whole run of `639f4f1`), and the full sign-off in both modes at the three corners then
-ran on that build at commit `40dc115`, whose changes touch no stage's inputs. That sign-off passed 29 checks, left
-`rtl` open and found `frozen`, `rebuilt`, `levels` and `record` not applicable; its figures stand in
-`runs/signoff.csv`. The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells. Of the
-own checks, the clock report fails on one port register. See "What is open".
+`make signoff THREADS=8 RECORD=1` has run in one go from a clean checkout of commit `d2fe3b2` with an empty build
+folder (the whole run of `d2fe3b2`): every stage to the GDS and the hand-off views, the own checks, and the full
+sign-off in both modes at the three corners. That sign-off passed 29 checks, left `rtl` open and found `frozen`,
+`rebuilt`, `levels` and `record` not applicable; its figures stand in `runs/signoff.csv`. The kit's extra DRC decks
+are left out, as sign-off does at a release over 10,000 cells. Of the own checks, the clock report fails on one port
+register. See "What is open".
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `639f4f1` and its sign-off at `40dc115`: bench `test=workload` on the RTL and the final netlist |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `d2fe3b2`: sign-off bench `test=workload` on the RTL and the final netlist |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
 | Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and the own check `make netlist-latency` |
 | Bench | every run passes against the model | 15 of 15 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists | same run |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off of the whole run of `639f4f1` at `40dc115` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (100%, and 100% in control logic) | same sign-off |
-| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze; sign-off `size` passes in the same sign-off (72,908 logic cells) |
-| Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um; 65.5% with macros and 56.7% without at the end | same; `make clock-report` on `639f4f1` |
-| Setup and hold, both modes, three corners, sign-off | no negative slack | setup +0.027 ns (func, slow), hold +0.034 ns (func and shift, fast); shift setup +4.51 ns at slow; every mode and corner passes | same sign-off |
-| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: clock slew 52 ps, port skew 0.429 ns, 68.1 mW on the workload, IR drop 0.11% | same sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | same run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (100%, and 100% in control logic) | same run |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers | frozen RTL `0bb2687`, specification section RTL freeze; sign-off `size` passes in the whole run of `d2fe3b2` (72,908 logic cells) |
+| Outline | 5:1 at 53% starting utilization | core 4,290.72 by 858.06 um, die 4,298.40 by 865.62 um; 65.5% with macros and 56.7% without at the end | same; `make clock-report` in the whole run of `d2fe3b2` |
+| Setup and hold, both modes, three corners, sign-off | no negative slack | setup +0.012 ns (func, slow), hold +0.032 ns (func and shift, fast); shift setup +4.64 ns at slow; every mode and corner passes | same run |
+| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: clock slew 53 ps, port skew 0.425 ns, 68.1 mW on the workload, IR drop 0.11% | same run |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same |
 | Equivalence with the RTL (`rtl`) | every register proved | passes on the synthesized netlist (`make rtl-synthesized`); on the final netlist 5,726 of 10,864 registers unpaired or unproved, listed as a tool problem (see below) | same |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same |
-| DRC | no marker | `drc` passes: the front, back and wells decks, no marker; the kit's extra rules left out (see below) | same sign-off |
-| Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | own checks of the same `make signoff`, `make scan-shift` |
-| Four-state reset simulation | no control output unknown after each reset | passes | own checks of the same `make signoff`, `make four-state` |
-| Register fanout after routing | at most 24 loads | 24 at most | own checks of the same `make signoff`, `make fanout-report` |
-| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.51 to 0.78 ns | own checks of the same `make signoff`, `make clock-report` |
-| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.271 ns at slow on one register | own checks of the same `make signoff`, `make clock-report` (fails) |
+| DRC | no marker | `drc` passes: the front, back and wells decks, no marker; the kit's extra rules left out (see below) | same run |
+| Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
+| Four-state reset simulation | no control output unknown after each reset | passes | own checks of the same run, `make four-state` |
+| Register fanout after routing | at most 24 loads | 24 at most | own checks of the same run, `make fanout-report` |
+| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.52 to 0.78 ns | own checks of the same run, `make clock-report` |
+| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.269 ns at slow on one register | own checks of the same run, `make clock-report` (fails) |
 
 ## What is open
 
@@ -57,11 +57,11 @@ own checks, the clock report fails on one port register. See "What is open".
   from the synthesized netlist to the final one, and every bench run on both netlists in gate-level simulation. No
   own formal comparison of the RTL with a netlist exists.
 - The own clock report holds port registers to 0.22 ns of the mean, tighter than sign-off's 500 ps (sign-off's
-  port skew is 0.429 ns); one register in the FI transform, the last of scan chain 1 and so on the path to
-  `scan_out[1]`, is 0.271 ns from it at slow. Every leaf of that unit's stage-1 clock gate arrives 0.24 to 0.28 ns
-  after the mean, so moving the register to another leaf in an ECO does not bring it in; the remedy lies in the
-  clock tree's balance of that gate against the free branches. The check stays as it is, and its miss stays listed
-  here.
+  port skew is 0.425 ns); one register in the FI transform, the last of scan chain 1 and so on the path to
+  `scan_out[1]`, is 0.269 ns from it at slow. In the final database of the whole run of `639f4f1`, whose clock tree
+  stage gave the same figures, every leaf of that unit's stage-1 clock gate arrives 0.24 to 0.28 ns after the mean,
+  so moving the register to another leaf in an ECO does not bring it in; the remedy lies in the clock tree's balance
+  of that gate against the free branches. The check stays as it is, and its miss stays listed here.
 - The kit's extra DRC decks are not run on this design. Decks 0 (179 rules) and 4 (latch-up) run flat on one thread
   and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`, so the sign-off configuration leaves
   the kit's extra rules out, as sign-off does at a release over 10,000 cells. Extra decks 1, 2, 3 and 5 ran in the
