@@ -100,7 +100,7 @@ stage-route: stage-grt
 
 # Timing ECO on the routed design, from extracted parasitics, in two rounds
 stage-eco: stage-route
-	$(call stage,eco,$(BUILD_DIR)/route/route.odb flow/extract.tcl flow/eco.tcl $(OPEN) $(SDC),$(BUILD_DIR)/eco/eco.odb, \
+	$(call stage,eco,$(BUILD_DIR)/route/route.odb flow/extract.tcl flow/eco.tcl flow/skew.tcl flow/balance.tcl flow/fanout.tcl $(OPEN) $(SDC),$(BUILD_DIR)/eco/eco.odb, \
 	    EXTRACT_DATABASE=$(BUILD_DIR)/route/route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/route $(OPENROAD) flow/extract.tcl && \
 	    ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/route/route.odb ECO_PARASITICS=$(BUILD_DIR)/eco/route \
 	        ECO_OUTPUT=$(BUILD_DIR)/eco/round1.odb $(OPENROAD) flow/eco.tcl && \
