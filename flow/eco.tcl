@@ -24,17 +24,20 @@ set eco_hold_setup_room 1.0
 # A driver on a failing path whose load lies farther than this gets a buffer beside it
 set eco_wire_limit 150
 set eco_wire_buffer sg13g2_buf_4
-# Clock skew: the first round brings every leaf of the core clock into a window of this width, and a later
-# round repairs the tree again only where the skew exceeds the limit. The own clock report allows 0.367 ns
-# (5% of the period) and SRAM leads of 0.7 +- 0.2 ns; the rest is left for the rerouted clock nets.
+# Clock skew: the first round brings every leaf of the core clock into a window of this width, and every SRAM
+# clock's lead within the band of the advance. The own clock report allows 0.367 ns (5% of the period) and SRAM
+# leads of 0.7 +- 0.2 ns; the rest is left for the rerouted clock nets. A second round only reports the tree: on
+# the round-1 database of 72c0d18 its first insert_buffer after a leaf joined another net stopped with EST-0104.
 set eco_skew_width 0.28
-set eco_skew_limit 0.33
 set eco_skew_passes 4
-set eco_sram_band [expr {$eco_round == 1 ? 0.12 : 0.16}]
+set eco_sram_band 0.12
 # Delay cells at a leaf's input with the delay that each added at slow on the routed tree of 72c0d18
 set skew_delay_cells {sg13g2_buf_1 0.17 sg13g2_dlygate4sd1_1 0.29 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd3_1 0.67}
 # The buffer that takes the registers off a leaf net that also drives tree cells
 set skew_sink_buffer sg13g2_buf_4
+# A late leaf or clock gate joins a net of one of these buffers within this distance
+set skew_parent_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set skew_join_span 150
 
 source flow/fanout.tcl
 source flow/balance.tcl
@@ -159,14 +162,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_corners $::env(ECO_PARASITICS)
 set clean [report_eco before]
-set skew [skew_report clk [skew_leaves clk]]
-set sram_misses [skew_sram_leads $eco_sram_band 0]
+# The clock tree as routed
+skew_report clk [skew_leaves clk]
+skew_sram_leads $eco_sram_band 0
 
 # A round with nothing to do passes its input on as it is. The session's database has lost its fill by now,
 # so the input file is copied.
-if {$eco_round > 1 && $clean && [sta::worst_slack_cmd max] >= $eco_goal * 1e-9 && [sta::worst_slack_cmd min] >= $eco_goal * 1e-9 \
-        && $skew <= $eco_skew_limit && $sram_misses == 0} {
-    puts "ECO round $eco_round: goal of $eco_goal ns met, clock skew within $eco_skew_limit ns and no electrical violation, nothing repaired"
+if {$eco_round > 1 && $clean && [sta::worst_slack_cmd max] >= $eco_goal * 1e-9 && [sta::worst_slack_cmd min] >= $eco_goal * 1e-9} {
+    puts "ECO round $eco_round: goal of $eco_goal ns met and no electrical violation, nothing repaired"
     file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
     exit
 }
@@ -181,8 +184,9 @@ set signatures_before [net_signatures]
 # Repair
 global_route -start_incremental
 # The clock first, on the extracted wires, so that the data paths are repaired against the final tree
-set width [expr {$eco_round == 1 ? $eco_skew_width : $eco_skew_limit}]
-puts "ECO: [repair_clock_skew clk $width $eco_skew_passes $eco_sram_band] clock tree changes"
+if {$eco_round == 1} {
+    puts "ECO: [repair_clock_skew clk $eco_skew_width $eco_skew_passes $eco_sram_band] clock tree changes"
+}
 # Hold endpoints under the margin in this extraction whose setup has room get a delay cell at the pin. Once
 # repair has changed a net, repair_timing reads it from the estimator: in a second round on the run of d2fe3b2 it
 # took an SRAM data input to +0.070 ns of hold while the next extraction still read +0.035 ns.

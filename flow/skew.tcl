@@ -138,15 +138,16 @@ proc skew_window {leaves width} {
 
 # Free places on the nets of each branch: net name, driver's output arrival, driver's centre, free loads
 proc skew_parents {clock_name} {
-    global block clock_fanout_limit skew_branch_cache clock_gate
+    global block clock_fanout_limit skew_branch_cache skew_parent_masters
     array unset skew_branch_cache
     set parents {}
     foreach inst [$block getInsts] {
         if {![skew_is_tree_cell $inst] || [string match clock_skew_delay* [$inst getName]]} {
             continue
         }
-        # A clock gate has one weak size, and a load more slows every register behind it
-        if {[[$inst getMaster] getName] eq $clock_gate} {
+        # Only strong buffers take a new load: a clock gate has one weak size, and on the run of 72c0d18 a leaf
+        # joined 300 um away to one of the tree stage's small delay buffers came out 0.37 ns later than estimated
+        if {[[$inst getMaster] getName] ni $skew_parent_masters} {
             continue
         }
         set output [skew_output $inst]
@@ -176,10 +177,11 @@ proc skew_parents {clock_name} {
 # Returns the number of leaves changed.
 proc skew_pass {clock_name low high pass} {
     global block clock_leaf_span clock_wire_delay_per_um skew_delay_cells skew_count skew_round skew_sink_buffer
+    global skew_join_span
     set leaves [skew_leaves $clock_name]
     set parents [skew_parents $clock_name]
     set centre [expr {($low + $high) / 2}]
-    set span [ord::microns_to_dbu $clock_leaf_span]
+    set span [ord::microns_to_dbu $skew_join_span]
     set changed 0
     set skipped 0
     set late_gates {}
