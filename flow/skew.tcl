@@ -304,6 +304,7 @@ proc skew_pass {clock_name low high pass} {
         }
         set branch [skew_branch [$input getNet]]
         set goal [expr {$centre + ($high - $centre) / 3}]
+        set gate_span [ord::microns_to_dbu $clock_leaf_span]
         lassign [skew_centre $gate] x y
         set best ""
         set best_error [expr {abs($last - $goal)}]
@@ -311,7 +312,7 @@ proc skew_pass {clock_name low high pass} {
         foreach parent [expr {[dict exists $parents $branch] ? [dict get $parents $branch] : {}}] {
             lassign $parent parent_name time point free
             set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-            if {$free > 0 && $parent_name ne [[$input getNet] getName] && $distance <= $span} {
+            if {$free > 0 && $parent_name ne [[$input getNet] getName] && $distance <= $gate_span} {
                 set estimate [expr {$time + [ord::dbu_to_microns $distance] * $clock_wire_delay_per_um \
                     + $last - $input_time}]
                 if {abs($estimate - $goal) < $best_error} {
@@ -453,6 +454,21 @@ proc repair_clock_skew {clock_name width passes sram_band} {
             incr total $changed
             if {$changed == 0} {
                 break
+            }
+        }
+        # Late leaves that found no earlier net set the window's top; the early ones are then delayed up to it
+        set leaves [skew_leaves $clock_name]
+        lassign [skew_statistics $leaves] count first mean last
+        if {$last - $first > $width && $last > $high} {
+            set high $last
+            set low [expr {$high - $width}]
+            puts [format "Skew: window raised to %.3f to %.3f ns" $low $high]
+            for {set pass 1} {$pass <= $passes} {incr pass} {
+                set changed [skew_pass $clock_name $low $high $pass]
+                incr total $changed
+                if {$changed == 0} {
+                    break
+                }
             }
         }
         skew_report $clock_name [skew_leaves $clock_name]
