@@ -349,8 +349,10 @@ proc skew_sram_leads {band {apply 1}} {
     global skew_delay_cells skew_count skew_round
     sta::worst_slack_cmd max
     set bank_times {}
+    set bank_leaves {}
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
         if {[[$inst getMaster] getName] eq $sram_master} {
             continue
         }
@@ -358,6 +360,10 @@ proc skew_sram_leads {band {apply 1}} {
         set time [balance_arrival $pin]
         if {$time ne "" && [regexp {^([^/]+)/} $name -> prefix]} {
             dict lappend bank_times $prefix $time
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict incr bank_leaves [list $prefix [[$driver getInst] getName]]
+            }
         }
     }
     set parents [skew_parents clk]
@@ -428,12 +434,59 @@ proc skew_sram_leads {band {apply 1}} {
         }
         if {$best eq ""} {
             puts "Skew: bank $bank SRAM clock gate has no earlier net nearby"
+            incr changed [skew_delay_bank $prefix $bank_leaves [expr {($sram_clock_advance - 0.75 * $band - $lead) \
+                * [llength $times]}]]
             continue
         }
         $input disconnect
         $input connect [$block findNet $best]
         puts [format "Skew: bank %d SRAM clock gate joined to %s, %.3f ns from the advance" $bank $best $best_error]
         incr changed
+    }
+    return $changed
+}
+
+# A bank whose SRAM clock can't be advanced has its earliest pure leaves delayed, each by the first delay cell,
+# as far as the latest register of the clock, until the bank's mean has moved by the missing lead: the sum of the
+# delays over the bank's registers reaches the given figure in register nanoseconds.
+proc skew_delay_bank {prefix bank_leaves needed} {
+    global block skew_delay_cells skew_count skew_round
+    lassign $skew_delay_cells cell delay
+    set leaves [skew_leaves clk]
+    set top [lindex [skew_statistics $leaves] 3]
+    set order {}
+    dict for {key count} $bank_leaves {
+        lassign $key bank_prefix name
+        if {$bank_prefix eq $prefix && [dict exists $leaves $name]} {
+            lappend order [list [tcl::mathfunc::max {*}[dict get $leaves $name]] $name $count]
+        }
+    }
+    set changed 0
+    foreach item [lsort -real -index 0 $order] {
+        lassign $item last name count
+        if {$needed <= 0 || $last + $delay > $top} {
+            break
+        }
+        set leaf [$block findInst $name]
+        set pure 1
+        foreach term [skew_loads [[skew_output $leaf] getNet]] {
+            if {[skew_is_tree_cell [$term getInst]]} {
+                set pure 0
+            }
+        }
+        if {!$pure} {
+            continue
+        }
+        set input [skew_input $leaf]
+        lassign [skew_centre $leaf] x y
+        insert_buffer -buffer_cell $cell -load_pins [list [skew_pin $input]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_skew_delay_${skew_round}_$skew_count -net_name clock_skew_net_${skew_round}_$skew_count
+        [$input getNet] setSigType CLOCK
+        puts [format "Skew: bank leaf %s at %.3f ns gets %s for its %d bank registers" $name $last $cell $count]
+        incr skew_count
+        incr changed
+        set needed [expr {$needed - $count * $delay}]
     }
     return $changed
 }
