@@ -197,8 +197,10 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
 netlist in place of the final one (``-D database=synth/synth.odb``). The check passes on the databases of the
 floorplan and placement stages and fails from the cloning stage on, which the pending list gives as a sign-off tool
 problem with its two smallest cases: one recoded state register cloned loses the pairing of its state machine, and one
-register without reset cloned starts its copy in another state in the check's random runs. ``equiv`` proves the final
-netlist equal to the synthesized one.
+register without reset cloned starts its copy in another state in the check's random runs. With the FI despreader's
+step, the ingress write select and the power detector's result carrier left uncloned, every register pairs and only
+the random runs still differ. The flow still clones them, since the requirements allow no register more than 24 loads
+after routing. ``equiv`` proves the final netlist equal to the synthesized one.
 Two entries of ``[[retimed]]`` in the sign-off configuration name the registers that synthesis renames or removes:
 the FI transform's 16- and 8-entry delay lines, whose bits synthesis packs into two vectors under the names of the
 first two entries, and three bits of the FI and loss report registers that always load the constant report type.

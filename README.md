@@ -130,10 +130,13 @@ Stages rerun when the content of their inputs changes, and each saves a database
 pins the thread count (default 4); `BUILD_DIR` puts a build elsewhere.
 
 The eco stage extracts the routed design with the kit's OpenRCX rules and scales the capacitance as sign-off does
-(1.12 at slow, 0.88 at fast), puts a delay cell before each hold endpoint under its margin, repairs slew, capacitance,
-fanout, setup and hold from those parasitics, and reroutes only the nets that changed. A second round on a fresh
-extraction repeats this unless the first already left +0.04 ns of setup and hold. The final stage reports timing from
-the same scaled extraction.
+(1.12 at slow, 0.88 at fast). Its first round repairs the clock tree on those parasitics (`flow/skew.tcl`): each leaf
+of the core clock whose registers arrive after a window of 0.28 ns joins an earlier net of its branch nearby, or its
+clock gate does, each leaf before the window gets a delay cell at its input, and each SRAM clock is held to its lead
+over its bank's registers. The round then puts a delay cell before each hold endpoint under its margin, repairs slew,
+capacitance, fanout, setup and hold from the same parasitics, and reroutes only the nets that changed. A second round
+on a fresh extraction repairs the data paths again unless the first already left +0.04 ns of setup and hold; it
+reports the clock tree but leaves it as it is. The final stage reports timing from the same scaled extraction.
 
 ## Hand-off views
 
