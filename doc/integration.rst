@@ -13,6 +13,8 @@ The figures below come from the whole run of ``72c0d18`` (Back end to GDS, secti
 views are the files named here: ``meghna_sfd.gds``, the abstract ``meghna_sfd.lef``, the timing models
 ``meghna_sfd_slow.lib`` and ``meghna_sfd_fast.lib``, the netlist ``meghna_sfd.v`` and the functional constraints
 ``meghna_sfd_func.sdc`` with ``meghna_sfd_common.sdc``. That run is not signed off (the README gives what is open).
+The whole run of ``3c03f8b`` (same section title) repeated every stage before the eco stage, and its eco stage repaired
+the clock tree as well as the data paths; the insertion delays below are that run's.
 
 Outline and origin
 ------------------
@@ -211,7 +213,7 @@ the block is a synchronous path, and the block's constraints add these 100 ps to
 setup, 0.15 ns for hold). The timing models carry no check between the block's own registers, so no timing run at your
 level will show a larger skew. Check the arrival at the two pins yourself once your clock tree is built.
 
-.. list-table:: Insertion delay from each clock pin, whole run of 72c0d18 (ns)
+.. list-table:: Insertion delay from each clock pin, whole run of 3c03f8b (ns)
    :header-rows: 1
 
    * - clock
@@ -222,32 +224,33 @@ level will show a larger skew. Check the arrival at the two pins yourself once y
      - timing model, min to max
    * - ``clk``
      - slow
-     - 2.218
-     - 2.587
-     - 2.891
-     - 1.666 to 2.888
+     - 2.549
+     - 2.656
+     - 2.828
+     - 1.805 to 2.865
    * - ``clk``
      - fast
-     - 1.007
-     - 1.171
-     - 1.299
-     - 0.774 to 1.305
+     - 1.135
+     - 1.199
+     - 1.281
+     - 0.818 to 1.295
    * - ``axi_clk``
      - slow
-     - 2.696
-     - 2.776
-     - 2.850
-     - 2.696 to 2.880
+     - 2.693
+     - 2.774
+     - 2.849
+     - 2.692 to 2.878
    * - ``axi_clk``
      - fast
-     - 1.147
-     - 1.177
-     - 1.207
-     - 1.146 to 1.221
+     - 1.146
+     - 1.176
+     - 1.206
+     - 1.145 to 1.222
 
 The register columns are the block's clock report (``make clock-report``), with extracted RC at its nominal value at
-both corners. The model column is the minimum and maximum clock tree path of each timing model. Each SRAM clock leads
-its bank registers by 0.50 to 0.83 ns at slow, which is why the model's minimum for ``clk`` lies below every register's
+both corners. The model column is the minimum and maximum clock tree path of each timing model, as ``make read-views``
+printed it for that run. Each SRAM clock leads
+its bank registers by 0.56 to 0.83 ns at slow, which is why the model's minimum for ``clk`` lies below every register's
 latency.
 
 Your tree should bring the block's registers in line with your own, so make each clock pin early by about the mean

@@ -199,8 +199,8 @@ floorplan and placement stages and fails from the cloning stage on, which the pe
 problem with its two smallest cases: one recoded state register cloned loses the pairing of its state machine, and one
 register without reset cloned starts its copy in another state in the check's random runs. With the FI despreader's
 step, the ingress write select and the power detector's result carrier left uncloned, every register pairs and only
-the random runs still differ. The flow still clones them, since the requirements allow no register more than 24 loads
-after routing. ``equiv`` proves the final netlist equal to the synthesized one.
+the random runs still differ. The flow still clones them, since the register fanout limit allows no register more
+than 24 loads after routing. ``equiv`` proves the final netlist equal to the synthesized one.
 Two entries of ``[[retimed]]`` in the sign-off configuration name the registers that synthesis renames or removes:
 the FI transform's 16- and 8-entry delay lines, whose bits synthesis packs into two vectors under the names of the
 first two entries, and three bits of the FI and loss report registers that always load the constant report type.

@@ -2,7 +2,7 @@ Latency and fanout report
 =========================
 
 The hand-off includes a latency and fanout report of the final design. These are its two parts from the whole run of
-``72c0d18`` (Back end to GDS, section Whole run of 72c0d18), where ``make signoff`` ran them among its own checks at
+``3c03f8b`` (Back end to GDS, section Whole run of 3c03f8b), where ``make signoff`` ran them among its own checks at
 4 threads. ``make netlist-latency`` wrote ``final/latency.rpt`` with ``scripts/netlist_latency.py``, and ``make
 fanout-report`` wrote ``final/fanout.rpt`` with ``scripts/fanout_report.tcl``.
 
@@ -17,12 +17,12 @@ The latency check runs the bench's ``workload`` and ``single_carrier`` tests on 
     RTL detect_latency_cycles: 41 (the bench on the RTL)
 
     run             netlist       bench       detect_latency_cycles  other figures                                       seconds
-    workload        RTL           BENCH PASS  41                     block_cycles 72.49, block_offsets 9                 9
+    workload        RTL           BENCH PASS  41                     block_cycles 72.49, block_offsets 9                 8
     single_carrier  RTL           BENCH PASS  41                     single_carrier_block_cycles 76.01, block_offsets 9  3
-    workload        meghna_sfd.v  BENCH PASS  41                     block_cycles 72.49, block_offsets 9                 893
-    single_carrier  meghna_sfd.v  BENCH PASS  41                     single_carrier_block_cycles 76.01, block_offsets 9  337
+    workload        meghna_sfd.v  BENCH PASS  41                     block_cycles 72.49, block_offsets 9                 871
+    single_carrier  meghna_sfd.v  BENCH PASS  41                     single_carrier_block_cycles 76.01, block_offsets 9  321
 
-    netlist_latency: PASS, detect_latency_cycles 41 in every run, as on the RTL; 1447 s in all
+    netlist_latency: PASS, detect_latency_cycles 41 in every run, as on the RTL; 1386 s in all
 
 Register fanout
 ---------------
@@ -53,7 +53,7 @@ inverters. The limit is 24 loads. The largest 20 register outputs all have 24, a
 
    * - target
      - specification
-     - whole run of 72c0d18
+     - whole run of 3c03f8b
    * - detection latency
      - fixed, at most 44 cycles
      - 41 cycles in all four runs, on the RTL and the final netlist

@@ -150,3 +150,15 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 65.2% with macros, 56.4% without
+   * - `Whole run of 3c03f8b <backend.rst>`_
+     - ``3c03f8b``: clean checkout and empty build folder at ``3510634`` through routing, the eco stage onward in a
+       clean checkout of ``3c03f8b`` with those stage folders (no earlier stage's inputs changed), ``make signoff
+       THREADS=8 RECORD=1``
+     - GDS, hand-off views, own checks and the full sign-off: SIGNOFF OPEN, ``rtl`` pending; every own check passes,
+       the clock report with 0.279 ns of register skew
+     - +0.067 (sign-off; the flow's final report gave +0.067)
+     - 0
+     - +0.051 at sign-off
+     - 0
+     - 0
+     - 65.4% with macros, 56.6% without

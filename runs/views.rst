@@ -101,3 +101,30 @@ block's earliest. The input checks are looser than the block's by about the bloc
 clock and pin paths. The reset ports are not compared: the block bounds them with a maximum delay to their
 synchronizers, and the model gives each a plain setup arc. The integration notes (section Timing models) ask you to add
 these figures as margin.
+
+Views of the whole run of 3c03f8b
+---------------------------------
+
+The same reading was repeated on the hand-off views of the whole run of ``3c03f8b`` (Back end to GDS, section Whole
+run of 3c03f8b), whose eco stage repaired the clock tree: ``scripts/read_views.tcl`` once a corner on that build, in
+the same sessions as ``make read-views`` runs. Pins and arcs came out as above, and both corners gave ``read_views:
+PASS``. The clock tree paths of the models changed with the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - netlist port bits, abstract signal pins with shapes, ports with arcs
+     - 215, 215, 202
+     - 215, 215, 202
+   * - clock tree path in the model, ``clk``
+     - 1.805 to 2.865 ns
+     - 0.818 to 1.295 ns
+   * - clock tree path in the model, ``axi_clk``
+     - 2.692 to 2.878 ns
+     - 1.145 to 1.222 ns
+   * - largest optimism of the model against the block, setup and hold
+     - 0.452 ns (AXI inputs) and 1.599 ns (report outputs)
+     - 0.170 ns (AXI inputs) and 0.637 ns (report outputs)

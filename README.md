@@ -8,35 +8,36 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of the whole run of commit `72c0d18`, the release run of release 1.0
-(`runs/backend.rst`, section Whole run of 72c0d18): eight SRAMs in two rows along the long edges, the logic band
-between them, and the signal wires over it. `flow/image.tcl` draws it.
+The picture is the final database of the whole run of commit `3c03f8b` (Back end to GDS, section Whole run of
+3c03f8b): eight SRAMs in two rows along the long edges, the logic band between them, and the signal wires over it.
+`flow/image.tcl` draws it.
 
 ## Status
 
-The design is **not signed off**. The sign-off verdict of the release run is SIGNOFF OPEN, with `rtl` as the only
-open check, which the pending list gives as a sign-off tool problem; the release bars (`signoff run ... --release`)
-admit no pending row and give SIGNOFF FAIL on `rtl` alone. Of the own checks, the clock report fails on the core
-clock's register skew and, by 1 ps, on one SRAM clock lead. The RTL is frozen (specification, section RTL freeze).
+The design is **not signed off**. The sign-off verdict of the closing run is SIGNOFF OPEN (29 checks passed), with `rtl` as the only open
+check, which the pending list gives as a sign-off tool problem. Every own check passes, the clock report among them:
+the core clock's registers now spread over 0.279 ns at slow against its bound of 0.367 ns, and every SRAM clock leads
+its bank by 0.56 to 0.83 ns. The RTL is frozen (specification, section RTL freeze).
 
-`make signoff THREADS=8 RECORD=1` built the release run from a clean checkout with an empty build folder: every stage
-to the GDS and the hand-off views, the own checks, and the full sign-off in both modes at the three corners, which
-passed 29 checks and wrote `runs/signoff.csv`. The checkout started at `69549be` and moved to `72c0d18` before the eco
-stage; no earlier stage's inputs differ between the two, and a second clean build repeated every stage through
-routing byte for byte. The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
+The closing run is the whole run of `3c03f8b`: `make signoff THREADS=8 RECORD=1` from a clean checkout of `3510634`
+with an empty build folder built every stage through routing, and a clean checkout of `3c03f8b` holding those stage
+folders ran the eco stage onward, the hand-off views, the own checks and the full sign-off in both modes at the three
+corners, which wrote `runs/signoff.csv`. No input of a stage before the eco stage differs between the two commits, and
+`make compare-builds` found the stages through routing the same as those of the whole run of `72c0d18`. The kit's
+extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `72c0d18`: sign-off bench `test=workload` on the RTL and the final netlist |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `3c03f8b`: sign-off bench `test=workload` on the RTL and the final netlist |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
 | Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and the own check `make netlist-latency` |
 | Bench | every run passes against the model | 15 of 15 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists | same run |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | same run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (100%, and 100% in control logic) | same run |
-| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers (72,908 logic cells at sign-off) | frozen RTL `0bb2687`, specification section RTL freeze; sign-off `size` passes in the whole run of `72c0d18` |
-| Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze) | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 52.8%; 65.2% with macros and 56.4% without at the end | same run; sign-off `goals` and `make clock-report` |
-| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.113 ns (func, slow), hold +0.048 ns (func and shift, fast); shift setup +4.42 ns at slow; every mode and corner passes | same run |
-| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: clock slew 52 ps, port skew 0.167 ns (core clock port registers) and 0.375 ns (every register, shift mode), 67.7 mW on the workload, IR drop 0.11% | same run |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 72,959 cells without synthesis buffers (72,908 logic cells at sign-off) | frozen RTL `0bb2687`, specification section RTL freeze; sign-off `size` passes in the whole run of `3c03f8b` |
+| Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze) | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 52.8%; 65.4% with macros and 56.6% without at the end | same run; sign-off `goals` and `make clock-report` |
+| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.067 ns (func, slow), hold +0.051 ns (func and shift, fast); shift setup +4.42 ns at slow; every mode and corner passes; the flow's final report gave +0.067 and +0.051 ns | same run |
+| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: clock slew 75 ps, port skew 0.132 ns (core clock port registers) and 0.175 ns (every register, shift mode), 68.2 mW on the workload, IR drop 0.10% | same run |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same |
 | Equivalence with the RTL (`rtl`) | every register proved | passes on the synthesized, floorplan and placed netlists; from the cloning stage on 5,717 of 10,864 registers unproved, listed as a tool problem (see below) | same |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same |
@@ -44,15 +45,17 @@ routing byte for byte. The kit's extra DRC decks are left out, as sign-off does 
 | Scan | 8 chains, each in one domain | 8 chains, 11,437 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
 | Four-state reset simulation | no control output unknown after each reset | passes | own checks of the same run, `make four-state` |
 | Register fanout after routing | at most 24 loads | 24 at most | own checks of the same run, `make fanout-report` |
-| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.171 ns at slow | own checks of the same run, `make clock-report` |
-| Register skew, core and AXI clocks, at slow | at most 0.367 ns (5% of 7.35 ns) | core clock 0.673 ns (2.218 to 2.891 ns), AXI clock 0.154 ns | own checks of the same run, `make clock-report` (fails) |
-| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.499 to 0.826 ns (bank 0 at 0.499 ns) | own checks of the same run, `make clock-report` (fails) |
-| Repeatable stages | the same database at a pinned thread count | two clean builds at 8 threads: the same bytes at every stage through routing; the eco stage's first round the same bytes in two runs | `make compare-builds`, runs of `69549be` and `72c0d18` |
+| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.135 ns at slow | own checks of the same run, `make clock-report` |
+| Register skew, core and AXI clocks, at slow | at most 0.367 ns (5% of 7.35 ns) | core clock 0.279 ns (2.549 to 2.828 ns), AXI clock 0.156 ns | own checks of the same run, `make clock-report` |
+| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.560 to 0.828 ns | own checks of the same run, `make clock-report` |
+| Repeatable stages | the same database at a pinned thread count | three clean builds at 8 threads (`69549be` twice, `3510634` once): the same cells, nets and DEF at every stage through routing, and the same bytes, but for the global-route database of `3510634`, which holds the same content | `make compare-builds`, Back end to GDS, sections Whole run of 72c0d18 and Whole run of 3c03f8b |
 
 ## Release 1.0
 
-Release 1.0 is commit `v1.0` (annotated tag), made from the release run above. Its figures are that run's, and
-`make signoff` from a clean checkout of it builds the same databases, since the flow files are those of `72c0d18`.
+Release 1.0 is commit `v1.0` (annotated tag), made from the whole run of `72c0d18` before the eco stage repaired the
+clock tree (Back end to GDS, section Whole run of 72c0d18). Its figures are that run's, and `make signoff` from a
+clean checkout of it builds the same databases, since its flow files are those of `72c0d18`. The closing run above
+supersedes it; no release has been made from the closing run.
 
 | item | result |
 |---|---|
@@ -68,19 +71,14 @@ Release 1.0 is therefore **not signed off**. What stays open is listed below.
 ## What is open
 
 - `rtl` fails from the cloning stage on, and the pending list gives it as a sign-off tool problem. With signoff 1.6d
-  the check passes on the synthesized netlist and on the databases of the floorplan and placement stages. Cloned one
-  at a time on the placed database, 134 of the 152 cloned registers pass, and two cases fail alone: four copies of the
-  recoded state bit `fi_despread/step[0]` lose the pairing of that state machine, and one copy of
-  `power_det/result_carrier[0]`, a register without reset, does not start in its original's state in the check's
-  random runs (`runs/backend.rst`, section Whole run of 72c0d18). Renaming the copies changes nothing. Standing in
-  for it: `make rtl-synthesized`, `equiv` from the synthesized netlist to the final one, and every bench run on both
-  netlists in gate-level simulation. No own formal comparison of the RTL with a netlist exists.
-- The core clock's registers spread over 0.673 ns at slow in the final database, against the own clock report's bound
-  of 0.367 ns (5% of the period). The tree stage's balance moves each clock gate and leaf buffer to a tree node whose
-  arrival brings its registers to the mean, which took the spread at that stage from 0.843 to 0.534 ns on placement
-  parasitics; routing widened it again, and the balance judges no routed arrivals. The port registers now lie within
-  their 0.22 ns window (0.171 ns), and sign-off's port skew fell from 0.425 to 0.375 ns. Bank 0's SRAM clock leads
-  its registers by 0.499 ns at slow, 1 ps short of the report's 0.5 ns. Both stay listed as misses of the own check.
+  the check passes on the synthesized netlist and on the databases of the floorplan and placement stages. Probes of
+  the cloning stage show two causes: the copies of the recoded state bit `fi_despread/step[0]` and of
+  `ingress/write_select` get no partner, and each copy of a register without reset starts in a random state of its own
+  in the check's random runs, so that the runs can differ from the RTL where that state is seen. With those families
+  uncloned every register pairs, but the register fanout limit of 24 loads after routing makes the flow clone them
+  (Back end to GDS, section The rtl check on cloning without some registers). Standing in for it: `make
+  rtl-synthesized`, `equiv` from the synthesized netlist to the final one, and every bench run on both netlists in
+  gate-level simulation. No own formal comparison of the RTL with a netlist exists.
 - The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.64 ns at slow
   on `rpt_valid`), because each output arc has one delay table; the integration notes give the margins to add.
 - The kit's extra DRC decks are not run on this design. Decks 0 (179 rules) and 4 (latch-up) run flat on one thread
