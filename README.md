@@ -162,5 +162,5 @@ reports the clock tree but leaves it as it is. The final stage reports timing fr
 - `doc/integration.rst`: how you place the block in a chip: outline, pins (`doc/pins.rst`), supply, layers, clocks,
   resets, port budgets, timing models, scan, antennas and fill.
 - `runs/`: the table of runs and a record of each run that decided something, with the latency and fanout report of
-  the release run (`runs/latency-fanout.rst`) and its reading of the hand-off views (`runs/views.rst`).
+  the closing run (`runs/latency-fanout.rst`) and the readings of the hand-off views (`runs/views.rst`).
 - `signoff/pending`: each sign-off check that fails, with its figure and reason.
