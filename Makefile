@@ -330,17 +330,9 @@ lanes:
 early: stage-clone
 	signoff run signoff/meghna_sfd.toml --early $(BUILD_DIR)/clone/clone.odb -j $(THREADS) --out build/signoff-early
 
-# The rtl check on the synthesized netlist. It stands in for the same check on the final netlist, where sign-off
-# can't pair the registers (signoff/pending); equiv carries it on from the synthesized netlist to the final one.
-.PHONY: rtl-synthesized
-rtl-synthesized: synth
-	signoff run signoff/meghna_sfd.toml --only rtl -D build=$(BUILD_DIR) -D database=synth/synth.odb -j $(THREADS) \
-	    --out $(BUILD_DIR)/signoff-rtl-synthesized | tee $(BUILD_DIR)/rtl-synthesized.log
-	grep -q "^PASS  rtl" $(BUILD_DIR)/rtl-synthesized.log
-
 # Full sign-off: every stage to the GDS, the project's own checks on the result, then the sign-off command.
 # Each own check runs even when one before it fails, and the verdict lists them.
-OWN_CHECKS := rtl-synthesized scan-shift scan-shift-fault four-state four-state-fault netlist-latency netlist-latency-fault \
+OWN_CHECKS := scan-shift scan-shift-fault four-state four-state-fault netlist-latency netlist-latency-fault \
     fanout-report fanout-report-fault clock-report clock-report-fault
 .PHONY: signoff own-checks
 own-checks: layout

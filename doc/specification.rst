@@ -105,6 +105,54 @@ and valid output is low. No port therefore accepts a transfer while the logic be
 
 The 16-bit cycle counter is 0 in the core's first cycle out of reset and counts every ``clk`` cycle after it, wrapping.
 
+Registers that the flow may clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's clone stage copies every register whose output drives more than 24 loads after placement, so that no copy
+drives more than the register fanout limit of 24. Copies of a register without a reset power up in states of their own, so that their loads could see different
+carriers or selects until the register is first written, which the RTL, with one register, never does. Every register
+that drives more than 24 loads after synthesis therefore takes the core domain's synchronous reset. The registers below
+had none before; each resets to 0. Where a register sits behind a clock gate, the gate's enable also takes the reset, so
+that the register sees a clock edge in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers (reset value 0)
+     - clock gate opened in reset
+   * - ``sfd_bank_mux``
+     - ``column_select_carrier``, ``pair_select_carrier``, ``centre_select_pair``
+     - none (free-running clock)
+   * - ``meghna_sfd``
+     - ``broadcast_word``
+     - ``broadcast_gate``
+   * - ``sfd_corr_lane`` (each lane)
+     - ``partial_first``, ``partial_boundary``
+     - ``partial_gate``
+   * - ``sfd_fi_despread``
+     - ``turned``; ``word_ends``
+     - ``operand_gate``; ``word_gate``
+   * - ``sfd_fht32`` (each stage)
+     - ``out_value``, ``out_index``
+     - ``stage_gate``
+   * - ``sfd_ingress``
+     - ``input_carrier``, ``input_symbol``
+     - ``input_clock_gate``
+   * - ``sfd_power_det``
+     - ``block_carrier`` (``result_carrier``), ``block_tracking`` (``result_tracking``); ``fetch_re``, ``fetch_im``;
+       ``power_first``, ``power_noise``
+     - ``block_gate``; ``fetch_gate``; ``power_gate``
+   * - ``sfd_ref_gen``
+     - ``word_first``, ``window_reference``, ``window_inside``
+     - ``window_gate``
+   * - ``sfd_search_ctrl``
+     - ``decision_select``, ``prior_write``; ``decision_write``; ``job_carrier``
+     - ``early_clock_gate``; ``ahead_clock_gate``; ``descriptor_clock_gate``
+
+The other registers that the flow clones already had a reset. Registers without a reset that share one of these clock
+gates load in reset whatever their inputs hold, which is harmless, since none of them is read before it is written.
+
 Modes
 ~~~~~
 
@@ -581,3 +629,29 @@ The figures come from synthesis and the floorplan stage of that commit (``make s
 holds the die and the core as fixed figures in its settings, so a change in synthesis no longer moves the outline. The
 floorplan stage prints the starting utilization that the synthesized area gives inside that core, and the floorplan check
 fails on any other die or core, or on a starting utilization above 53%.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change below comes from the ``rtl`` check of sign-off on the cloning stage's database, which compares the netlist
+with the RTL register by register (Back end to GDS, section Closing the rtl check). The outline stays as frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason from the report
+   * - every register that drives more than 24 loads after synthesis takes the core's synchronous reset, and each
+       clock gate in front of one opens in reset (section Registers that the flow may clone)
+     - copies of a register without reset start in states of their own: the check's random runs differed at
+       ``search_ctrl.early_select`` in cycle 0 with ``power_det/result_carrier`` cloned
+   * - the FI despreader selects the swap of the chip parts by the chip's completion, not by ``step[0]``
+     - ``step[0]`` drove about 100 loads, and with its four copies 1,266 registers stayed unproved; it now drives
+       fewer than 24 and is not cloned
+   * - the ingress keeps a one-hot copy of the carrier (``input_select``), from which the store, the fill counts, the
+       lane clock gates and the write request are decoded
+     - with the copies of ``input_carrier`` in the write request's logic, the copies of ``write_select`` got no
+       partner (149 registers unproved); either family cloned alone passed
+
+With these changes synthesis gives 73,939 standard cells without its buffers (11,107 flip-flops) and 1,114,528 um2,
+against 72,959 and 1,106,035 um2 at the freeze.

@@ -402,13 +402,17 @@ module meghna_sfd #(
     // Register the broadcast word
     sfd_clock_gate broadcast_gate (
         .clk         (clk),
-        .enable      (block_word),
+        .enable      (block_word | reset),
         .test_enable (scan_enable),
         .gated_clock (broadcast_clock)
     );
 
     always_ff @(posedge broadcast_clock) begin
-        broadcast_word <= mux_word;
+        if (reset) begin
+            broadcast_word <= 64'd0;
+        end else begin
+            broadcast_word <= mux_word;
+        end
     end
 
     sfd_ref_gen #(

@@ -38,9 +38,15 @@ module sfd_bank_mux (
     end
 
     always_ff @(posedge clk) begin
-        column_select_carrier <= select_carrier;
-        pair_select_carrier <= column_select_carrier[1:0];
-        centre_select_pair <= pair_select_carrier[1];
+        if (reset) begin
+            column_select_carrier <= 3'd0;
+            pair_select_carrier <= 2'd0;
+            centre_select_pair <= 1'b0;
+        end else begin
+            column_select_carrier <= select_carrier;
+            pair_select_carrier <= column_select_carrier[1:0];
+            centre_select_pair <= pair_select_carrier[1];
+        end
     end
 
     // Pick north or south bank in each column

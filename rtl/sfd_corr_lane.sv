@@ -92,14 +92,22 @@ module sfd_corr_lane (
     // Register the partial sums
     sfd_clock_gate partial_gate (
         .clk         (clk),
-        .enable      (word_valid),
+        .enable      (word_valid | reset),
         .test_enable (scan_enable),
         .gated_clock (partial_clock)
     );
 
     always_ff @(posedge partial_clock) begin
-        partial_first <= word_first;
-        partial_boundary <= |segment_end;
+        if (reset) begin
+            partial_first <= 1'b0;
+            partial_boundary <= 1'b0;
+        end else begin
+            partial_first <= word_first;
+            partial_boundary <= |segment_end;
+        end
+    end
+
+    always_ff @(posedge partial_clock) begin
         low_re <= low_re_next;
         low_im <= low_im_next;
         high_re <= high_re_next;

@@ -72,7 +72,7 @@ module sfd_fht32 (
 
         sfd_clock_gate stage_gate (
             .clk         (clk),
-            .enable      (stage_valid[s - 1]),
+            .enable      (stage_valid[s - 1] | reset),
             .test_enable (scan_enable),
             .gated_clock (stage_clock)
         );
@@ -82,8 +82,16 @@ module sfd_fht32 (
                 line[entry] <= line[entry + 1];
             end
             line[DEPTH - 1] <= combine ? difference : in_value;
-            out_value <= combine ? total : line[0];
-            out_index <= stage_index[s - 1];
+        end
+
+        always_ff @(posedge stage_clock) begin
+            if (reset) begin
+                out_value <= '0;
+                out_index <= 6'd0;
+            end else begin
+                out_value <= combine ? total : line[0];
+                out_index <= stage_index[s - 1];
+            end
         end
 
         always_ff @(posedge clk) begin

@@ -269,10 +269,20 @@ module sfd_fi_despread (
 
     sfd_clock_gate word_gate (
         .clk         (clk),
-        .enable      (accept | ~field_active),
+        .enable      (accept | ~field_active | reset),
         .test_enable (scan_enable),
         .gated_clock (word_clock)
     );
+
+    always_ff @(posedge word_clock) begin
+        if (reset) begin
+            word_ends <= 1'b0;
+        end else if (accept) begin
+            word_ends <= following_phase >= 4'd10;
+        end else begin
+            word_ends <= first_offset != 2'd0;
+        end
+    end
 
     always_ff @(posedge word_clock) begin
         if (accept) begin
@@ -283,7 +293,6 @@ module sfd_fi_despread (
             word_negate <= following_negate;
             ending_carries <= ones(~following_next_chip & following_negate);
             starting_carries <= ones(following_next_chip & following_negate);
-            word_ends <= following_phase >= 4'd10;
             word_completes <= following_phase >= 4'd10;
             accumulator_re <= word_ends ? starting_re : ending_re;
             accumulator_im <= word_ends ? starting_im : ending_im;
@@ -295,7 +304,6 @@ module sfd_fi_despread (
             word_negate <= 4'b1111;
             ending_carries <= (first_offset == 2'd0) ? 3'd4 : 3'd0;
             starting_carries <= ones(first_starting);
-            word_ends <= first_offset != 2'd0;
             word_completes <= 1'b0;
             accumulator_re <= 12'sd0;
             accumulator_im <= 12'sd0;
@@ -355,6 +363,9 @@ module sfd_fi_despread (
     end
 
     // Swap the parts after the first turn step, so that each turn multiplier reads fixed registers
+    // The gate opens on a completion or in step 0, which never meet, since chips complete at least three cycles
+    // apart. The parts are therefore selected by the completion, a net, and not by step[0], which would otherwise
+    // drive about 100 loads and be cloned.
     sfd_clock_gate chip_gate (
         .clk         (clk),
         .enable      (chip_complete | step[0]),
@@ -363,16 +374,16 @@ module sfd_fi_despread (
     );
 
     always_ff @(posedge chip_clock) begin
-        if (step[0]) begin
-            chip_re <= chip_im;
-            chip_im <= chip_re;
-            chip_turn_im <= chip_turn_im_negated;
-        end else begin
+        if (chip_complete) begin
             chip_re <= ending_re;
             chip_im <= ending_im;
             chip_turn_re <= turn_re;
             chip_turn_im <= turn_im;
             chip_turn_im_negated <= -turn_im;
+        end else begin
+            chip_re <= chip_im;
+            chip_im <= chip_re;
+            chip_turn_im <= chip_turn_im_negated;
         end
     end
 
@@ -405,13 +416,20 @@ module sfd_fi_despread (
 
     sfd_clock_gate operand_gate (
         .clk         (clk),
-        .enable      (step[1] | step[2]),
+        .enable      (step[1] | step[2] | reset),
         .test_enable (scan_enable),
         .gated_clock (operand_clock)
     );
 
     always_ff @(posedge operand_clock) begin
-        turned <= 13'(turn_product_re >>> 8) + 13'(turn_product_im >>> 8);
+        if (reset) begin
+            turned <= 13'sd0;
+        end else begin
+            turned <= 13'(turn_product_re >>> 8) + 13'(turn_product_im >>> 8);
+        end
+    end
+
+    always_ff @(posedge operand_clock) begin
         reference <= step[1] ? reference_re : reference_im;
     end
 

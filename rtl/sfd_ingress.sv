@@ -21,6 +21,7 @@ module sfd_ingress (
 
     logic        input_valid;
     logic [2:0]  input_carrier;
+    logic [7:0]  input_select;
     logic [15:0] input_symbol;
     logic        input_clock;
 
@@ -43,26 +44,41 @@ module sfd_ingress (
 
     sfd_clock_gate input_clock_gate (
         .clk         (clk),
-        .enable      (sym_valid),
+        .enable      (sym_valid | reset),
         .test_enable (scan_enable),
         .gated_clock (input_clock)
     );
 
     always_ff @(posedge input_clock) begin
-        input_carrier <= sym_tag;
-        input_symbol <= {sym_i, sym_q};
+        if (reset) begin
+            input_carrier <= 3'd0;
+            input_select <= 8'd0;
+            input_symbol <= 16'd0;
+        end else begin
+            input_carrier <= sym_tag;
+            input_select <= 8'd1 << sym_tag;
+            input_symbol <= {sym_i, sym_q};
+        end
     end
 
     // Store only for a carrier enabled now
-    assign store = input_valid && carrier_enable[input_carrier];
-    assign complete = store && (fill_count[input_carrier] == 2'd3);
+    // The store, the count and the request decode the carrier from its one-hot copy, so that the request
+    // registers, which the flow clones, depend on no cloned register.
+    logic [7:0] fill_full;
+
+    for (genvar c = 0; c < 8; c++) begin : carrier_full
+        assign fill_full[c] = fill_count[c] == 2'd3;
+    end
+
+    assign store = input_valid && |(carrier_enable & input_select);
+    assign complete = store && |(fill_full & input_select);
 
     // Count symbols of the partial word
     always_ff @(posedge clk) begin
         for (int c = 0; c < 8; c++) begin
             if (reset || !carrier_enable[c]) begin
                 fill_count[c] <= 2'd0;
-            end else if (store && input_carrier == 3'(c)) begin
+            end else if (store && input_select[c]) begin
                 fill_count[c] <= fill_count[c] + 2'd1;
             end
         end
@@ -76,7 +92,7 @@ module sfd_ingress (
 
             sfd_clock_gate lane_clock_gate (
                 .clk         (clk),
-                .enable      (store && input_carrier == 3'(c) && fill_count[c] == 2'(j)),
+                .enable      (store && input_select[c] && fill_count[c] == 2'(j)),
                 .test_enable (scan_enable),
                 .gated_clock (lane_clock)
             );
@@ -91,7 +107,7 @@ module sfd_ingress (
 
     // Issue the write request of a completed word, with its carrier also decoded
     // The decoded request is also presented in the cycle before, for logic that plans ahead of it.
-    assign write_request = complete ? 8'd1 << input_carrier : 8'd0;
+    assign write_request = complete ? input_select : 8'd0;
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -188,15 +188,23 @@ module sfd_power_det #(
     // Keep it for the decision from the last word on, with the stamp
     sfd_clock_gate block_gate (
         .clk         (clk),
-        .enable      (block_last),
+        .enable      (block_last | reset),
         .test_enable (scan_enable),
         .gated_clock (block_clock)
     );
 
     always_ff @(posedge block_clock) begin
-        block_carrier <= start_carrier;
+        if (reset) begin
+            block_carrier <= 3'd0;
+            block_tracking <= 1'b0;
+        end else begin
+            block_carrier <= start_carrier;
+            block_tracking <= start_tracking;
+        end
+    end
+
+    always_ff @(posedge block_clock) begin
         block_position <= start_position;
-        block_tracking <= start_tracking;
         block_threshold <= start_threshold;
         block_estimate_valid <= start_estimate_valid;
         block_stamp <= job_stamp;
@@ -249,7 +257,7 @@ module sfd_power_det #(
     // Fetch three cells from the accumulator
     sfd_clock_gate fetch_gate (
         .clk         (clk),
-        .enable      (read_active),
+        .enable      (read_active | reset),
         .test_enable (scan_enable),
         .gated_clock (fetch_clock)
     );
@@ -259,8 +267,16 @@ module sfd_power_det #(
         fetch_index <= read_index;
         fetch_cell <= read_cell;
         fetch_noise <= read_noise;
-        fetch_re <= read_re;
-        fetch_im <= read_im;
+    end
+
+    always_ff @(posedge fetch_clock) begin
+        if (reset) begin
+            fetch_re <= '0;
+            fetch_im <= '0;
+        end else begin
+            fetch_re <= read_re;
+            fetch_im <= read_im;
+        end
     end
 
     // Square the parts
@@ -292,16 +308,24 @@ module sfd_power_det #(
     // Add the squares and saturate the power at 2^32 - 1
     sfd_clock_gate power_gate (
         .clk         (clk),
-        .enable      (square_valid),
+        .enable      (square_valid | reset),
         .test_enable (scan_enable),
         .gated_clock (power_clock)
     );
 
     always_ff @(posedge power_clock) begin
-        power_first <= square_first;
+        if (reset) begin
+            power_first <= 1'b0;
+            power_noise <= 3'd0;
+        end else begin
+            power_first <= square_first;
+            power_noise <= square_noise;
+        end
+    end
+
+    always_ff @(posedge power_clock) begin
         power_index <= square_index;
         power_cell <= square_cell;
-        power_noise <= square_noise;
         power_a_re <= square_a_re;
         power_a_im <= square_a_im;
         power <= power_next;

@@ -85,27 +85,38 @@ module sfd_ref_gen #(
     // Slide the window by one word
     sfd_clock_gate window_gate (
         .clk         (clk),
-        .enable      (block_word),
+        .enable      (block_word | reset),
         .test_enable (scan_enable),
         .gated_clock (window_clock)
     );
 
     always_ff @(posedge window_clock) begin
-        word_first <= block_first;
+        if (reset) begin
+            word_first <= 1'b0;
+            window_reference <= '0;
+            window_inside <= '0;
+        end else if (block_first) begin
+            word_first <= 1'b1;
+            window_reference <= start_reference;
+            window_inside <= start_inside;
+        end else begin
+            word_first <= 1'b0;
+            window_reference <= {new_reference, window_reference[WIDTH-1:4]};
+            window_inside <= {new_inside, window_inside[WIDTH-1:4]};
+        end
+    end
+
+    always_ff @(posedge window_clock) begin
         if (block_first) begin
             sosf_index <= job_sosf_index;
             position <= 9'd4 - 9'(job_phase);
             phase <= 6'd4 - 6'(job_phase);
             code <= start_code;
-            window_reference <= start_reference;
-            window_inside <= start_inside;
             window_end <= '0;
         end else begin
             position <= position + 9'd4;
             phase <= phase_step;
             code <= {new_code, code[8:4]};
-            window_reference <= {new_reference, window_reference[WIDTH-1:4]};
-            window_inside <= {new_inside, window_inside[WIDTH-1:4]};
             window_end <= {new_end, window_end[WIDTH-1:4]};
         end
     end

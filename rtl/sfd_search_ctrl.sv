@@ -400,7 +400,7 @@ module sfd_search_ctrl #(
 
     sfd_clock_gate early_clock_gate (
         .clk         (clk),
-        .enable      (result_early),
+        .enable      (result_early | reset),
         .test_enable (scan_enable),
         .gated_clock (early_clock)
     );
@@ -421,9 +421,17 @@ module sfd_search_ctrl #(
     end
 
     always_ff @(posedge early_clock) begin
-        decision_select <= early_select;
+        if (reset) begin
+            decision_select <= 8'd0;
+            prior_write <= 1'b0;
+        end else begin
+            decision_select <= early_select;
+            prior_write <= enabled_ahead && written_ahead;
+        end
+    end
+
+    always_ff @(posedge early_clock) begin
         count_ahead <= enabled_ahead ? count_ahead_next : 22'd0;
-        prior_write <= enabled_ahead && written_ahead;
         if (result_ahead_hit) begin
             length_base <= ahead_position + BLOCK_SPAN - 24'(HALF_LANES) + 24'd1;
         end else begin
@@ -455,7 +463,7 @@ module sfd_search_ctrl #(
 
     sfd_clock_gate ahead_clock_gate (
         .clk         (clk),
-        .enable      (result_ahead),
+        .enable      (result_ahead | reset),
         .test_enable (scan_enable),
         .gated_clock (ahead_clock)
     );
@@ -485,7 +493,14 @@ module sfd_search_ctrl #(
         decision_length <= configuration_load ? loading_length : standing_length;
         decision_tracking <= result_tracking;
         decision_moves <= result_tracking || (result_estimate_valid && result_ahead_hit);
-        decision_write <= !reset && |(decision_select & write_request);
+    end
+
+    always_ff @(posedge ahead_clock) begin
+        if (reset) begin
+            decision_write <= 1'b0;
+        end else begin
+            decision_write <= |(decision_select & write_request);
+        end
     end
 
     always_ff @(posedge ahead_clock) begin
@@ -939,7 +954,7 @@ module sfd_search_ctrl #(
 
     sfd_clock_gate descriptor_clock_gate (
         .clk         (clk),
-        .enable      (start_any),
+        .enable      (start_any | reset),
         .test_enable (scan_enable),
         .gated_clock (descriptor_clock)
     );
@@ -949,7 +964,14 @@ module sfd_search_ctrl #(
     logic [7:0][7:0] start_sosf_index;
 
     always_ff @(posedge descriptor_clock) begin
-        job_carrier <= start_carrier;
+        if (reset) begin
+            job_carrier <= 3'd0;
+        end else begin
+            job_carrier <= start_carrier;
+        end
+    end
+
+    always_ff @(posedge descriptor_clock) begin
         job_tracking <= start_track;
         start_sosf_index <= sosf_index;
         start_offset <= start_fi ? fi_pending_position : chosen_offset;
