@@ -112,8 +112,10 @@ The flow's clone stage copies every register whose output drives more than 24 lo
 drives more than the register fanout limit of 24. Copies of a register without a reset power up in states of their own, so that their loads could see different
 carriers or selects until the register is first written, which the RTL, with one register, never does. Every register
 that drives more than 24 loads after synthesis therefore takes the core domain's synchronous reset. The registers below
-had none before; each resets to 0. Where a register sits behind a clock gate, the gate's enable also takes the reset, so
-that the register sees a clock edge in reset.
+had none before; each resets to 0. In the power detector's fetch registers, only bit 16 of each part takes the reset,
+since the other bits drive fewer loads, and a reset on all 114 bits would take the starting utilization over 53%. Where a register sits behind a clock gate, the gate's enable also takes
+the reset, so that the register sees a clock edge in reset. The clone stage stops on any register without reset that it
+would copy.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +142,7 @@ that the register sees a clock edge in reset.
      - ``input_carrier``, ``input_symbol``
      - ``input_clock_gate``
    * - ``sfd_power_det``
-     - ``block_carrier`` (``result_carrier``), ``block_tracking`` (``result_tracking``); ``fetch_re``, ``fetch_im``;
+     - ``block_carrier`` (``result_carrier``), ``block_tracking`` (``result_tracking``); ``fetch_re``, ``fetch_im`` (bit 16 of each part);
        ``power_first``, ``power_noise``
      - ``block_gate``; ``fetch_gate``; ``power_gate``
    * - ``sfd_ref_gen``
@@ -653,5 +655,6 @@ with the RTL register by register (Back end to GDS, section Closing the rtl chec
      - with the copies of ``input_carrier`` in the write request's logic, the copies of ``write_select`` got no
        partner (149 registers unproved); either family cloned alone passed
 
-With these changes synthesis gives 73,939 standard cells without its buffers (11,107 flip-flops) and 1,114,528 um2,
-against 72,959 and 1,106,035 um2 at the freeze.
+With these changes synthesis gives 73,629 standard cells without its buffers (11,107 flip-flops) and 1,111,915 um2,
+against 72,959 and 1,106,035 um2 at the freeze. The floorplan stage then counts 1,204,234 um2 of standard cells, a
+starting utilization of 52.96% in the frozen core.

@@ -193,14 +193,11 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
      - the builds of ``639f4f1`` and ``d2fe3b2``, whose clone stage ordered its cells by memory address, fail at
        that stage
 
-``make signoff`` also runs ``make rtl-synthesized``, which is the sign-off's own ``rtl`` check with the synthesized
-netlist in place of the final one (``-D database=synth/synth.odb``). The check passes on the databases of the
-floorplan and placement stages and fails from the cloning stage on, which the pending list gives as a sign-off tool
-problem with its two smallest cases: one recoded state register cloned loses the pairing of its state machine, and one
-register without reset cloned starts its copy in another state in the check's random runs. With the FI despreader's
-step, the ingress write select and the power detector's result carrier left uncloned, every register pairs and only
-the random runs still differ. The flow still clones them, since the register fanout limit allows no register more
-than 24 loads after routing. ``equiv`` proves the final netlist equal to the synthesized one.
+Sign-off's ``rtl`` check compares the final netlist with the RTL register by register. It failed from the cloning
+stage on until the RTL gave every register that the flow may clone a reset, and kept ``fi_despread/step[0]`` and the
+ingress's carrier out of the logic of other cloned registers (specification, section RTL freeze; Back end to GDS,
+section Closing the rtl check). It now passes on the cloning stage's database, and ``equiv`` proves the final netlist
+equal to the synthesized one.
 Two entries of ``[[retimed]]`` in the sign-off configuration name the registers that synthesis renames or removes:
 the FI transform's 16- and 8-entry delay lines, whose bits synthesis packs into two vectors under the names of the
 first two entries, and three bits of the FI and loss report registers that always load the constant report type.

@@ -166,6 +166,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             puts "Kept [$register getName]: it clocks other cells"
             continue
         }
+        # Copies of a register without reset would power up apart (specification, section Registers that the flow
+        # may clone), so such a register stops the stage. Synthesis names a register with a synchronous reset $_SDFF*.
+        if {[regexp {\$_DFFE?_} [$register getName]]} {
+            error "[$register getName] drives [llength $loads] loads and has no reset: give it one in the RTL"
+        }
         puts "Cloning [$register getName]: [llength $loads] loads"
         incr clones [clone_register $register $loads]
         # Remove the cells in name order. Sorting the object handles would order them by memory address, which

@@ -269,13 +269,15 @@ module sfd_power_det #(
         fetch_noise <= read_noise;
     end
 
+    // Only bit 16 of each part drives more than 24 loads, so only it takes the reset
     always_ff @(posedge fetch_clock) begin
+        fetch_re <= read_re;
+        fetch_im <= read_im;
         if (reset) begin
-            fetch_re <= '0;
-            fetch_im <= '0;
-        end else begin
-            fetch_re <= read_re;
-            fetch_im <= read_im;
+            for (int s = 0; s < 3; s++) begin
+                fetch_re[s][16] <= 1'b0;
+                fetch_im[s][16] <= 1'b0;
+            end
         end
     end
 

@@ -52,10 +52,11 @@ extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
 ## Release 1.0
 
-Release 1.0 is commit `v1.0` (annotated tag), made from the whole run of `72c0d18` before the eco stage repaired the
-clock tree (Back end to GDS, section Whole run of 72c0d18). Its figures are that run's, and `make signoff` from a
-clean checkout of it builds the same databases, since its flow files are those of `72c0d18`. The closing run above
-supersedes it; no release has been made from the closing run.
+Release 1.0 is commit `ae4debd`, the record of the whole run of `72c0d18`, made before the eco stage repaired the
+clock tree (Back end to GDS, section Whole run of 72c0d18). The repository names each release by its commit hash: the
+tag `v1.0` was made on that commit but did not reach the repository, so a checkout has no tag. Its figures are that
+run's, and `make signoff` from a clean checkout of it builds the same databases, since its flow files are those of
+`72c0d18`.
 
 | item | result |
 |---|---|
@@ -119,7 +120,6 @@ Make `build/` a link to a roomy folder first if you like; every result goes ther
 | `make synth`, `make cells` | ORFS synthesis and the cell count by unit (`NUM_LANES=N` builds another lane count apart) |
 | `make floorplan`, `make place` | floorplan, scan replacement, power grid, placement and register cloning |
 | `make stage-stitch`, `stage-cts`, `stage-grt`, `stage-route`, `stage-eco`, `stage-final`, `stage-views` | one back-end stage and those before it |
-| `make rtl-synthesized` | sign-off's `rtl` check with the synthesized netlist in place of the final one, which stands in for that check on the final netlist |
 | `make scan-shift`, `four-state`, `netlist-latency`, `fanout-report`, `clock-report` | an own check on the final design; each has a `-fault` target that must see it fail |
 | `make compare-builds OTHER=DIR` | compares this build with another build of the same commit, stage by stage, by cells, nets and DEF, and by bytes |
 | `make pin-table RUN="name"`, `make read-views` | the generated pin table `doc/pins.rst` from the abstract, and the one-time reading of the hand-off views under a small top at each corner |
