@@ -642,16 +642,21 @@ with the RTL register by register (Back end to GDS, section Closing the rtl chec
    :header-rows: 1
 
    * - change
+     - commit
      - reason from the report
    * - every register that drives more than 24 loads after synthesis takes the core's synchronous reset, and each
        clock gate in front of one opens in reset (section Registers that the flow may clone)
+     - ``85da9b4``; in ``057e810`` the fetch registers keep it on bit 16 of each part only, which the floorplan check's
+       53% asked for
      - copies of a register without reset start in states of their own: the check's random runs differed at
        ``search_ctrl.early_select`` in cycle 0 with ``power_det/result_carrier`` cloned
    * - the FI despreader selects the swap of the chip parts by the chip's completion, not by ``step[0]``
+     - ``85da9b4``
      - ``step[0]`` drove about 100 loads, and with its four copies 1,266 registers stayed unproved; it now drives
        fewer than 24 and is not cloned
    * - the ingress keeps a one-hot copy of the carrier (``input_select``), from which the store, the fill counts, the
        lane clock gates and the write request are decoded
+     - ``85da9b4``
      - with the copies of ``input_carrier`` in the write request's logic, the copies of ``write_select`` got no
        partner (149 registers unproved); either family cloned alone passed
 

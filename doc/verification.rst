@@ -168,6 +168,11 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
      - every scan flop on exactly one chain, each chain in one clock domain, no chain ending on a possible
        synchroniser first stage
      - stops the stage with an error
+   * - ``flow/clone.tcl`` (before each copy)
+     - every register that the stage copies has a synchronous reset from synthesis (``$_SDFF*`` in its name), so
+       that its copies start equal (specification, section Registers that the flow may clone)
+     - stops the stage with an error; seen once on the placed database of ``f12c9b2``, whose RTL gave
+       ``bank_mux/centre_select_pair`` no reset (no make target)
    * - ``scripts/scan_shift.py``
      - a random pattern and 0011 shifted through all 8 chains of the final netlist in Verilator at the 40 ns shift
        period, every bit checked at ``scan_out``
@@ -196,8 +201,10 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
 Sign-off's ``rtl`` check compares the final netlist with the RTL register by register. It failed from the cloning
 stage on until the RTL gave every register that the flow may clone a reset, and kept ``fi_despread/step[0]`` and the
 ingress's carrier out of the logic of other cloned registers (specification, section RTL freeze; Back end to GDS,
-section Closing the rtl check). It now passes on the cloning stage's database, and ``equiv`` proves the final netlist
-equal to the synthesized one.
+section Closing the rtl check). It now passes all its items on the cloning stage's database. On the final database of
+the whole run of ``057e810`` every register pairs and is proved, but 4 of the 64 random runs differ at the FI
+transform's first-stage outputs, which read its unreset, renamed delay lines; the pending list gives this as a design
+item. ``equiv`` proves the final netlist equal to the synthesized one.
 Two entries of ``[[retimed]]`` in the sign-off configuration name the registers that synthesis renames or removes:
 the FI transform's 16- and 8-entry delay lines, whose bits synthesis packs into two vectors under the names of the
 first two entries, and three bits of the FI and loss report registers that always load the constant report type.

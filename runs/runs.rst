@@ -162,3 +162,13 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 65.4% with macros, 56.6% without
+   * - `Whole run of 057e810 <backend.rst>`_
+     - ``057e810``: clean checkout and empty build folder, ``make signoff THREADS=8 RECORD=1``, uninterrupted
+     - GDS, hand-off views, own checks and the full sign-off: SIGNOFF FAIL on ``rtl`` (random runs only; every
+       register proved); every own check passes, the clock report with 0.309 ns of register skew
+     - +0.042 (sign-off; the flow's final report gave +0.042)
+     - 0
+     - +0.069 at sign-off
+     - 0
+     - 0
+     - 65.8% with macros, 57.1% without
