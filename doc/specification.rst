@@ -659,7 +659,13 @@ with the RTL register by register (Back end to GDS, section Closing the rtl chec
      - ``85da9b4``
      - with the copies of ``input_carrier`` in the write request's logic, the copies of ``write_select`` got no
        partner (149 registers unproved); either family cloned alone passed
+   * - the FI transform's delay lines are packed vectors (``logic [DEPTH-1:0][WIDTH-1:0] line``) in place of
+       unpacked arrays, so that synthesis keeps them as registers under their RTL names
+     - the commit after ``60707ad``
+     - synthesis built the arrays as memories and packed their bits under other names, so the check could not pair
+       them and started them in random states of their own: 4 of 64 random runs differed at
+       ``fi_transform.stage[1].out_value`` in cycle 11,934 on the final netlist of ``057e810``
 
-With these changes synthesis gives 73,629 standard cells without its buffers (11,107 flip-flops) and 1,111,915 um2,
-against 72,959 and 1,106,035 um2 at the freeze. The floorplan stage then counts 1,204,234 um2 of standard cells, a
-starting utilization of 52.96% in the frozen core.
+With these changes synthesis gives 73,559 standard cells without its buffers (11,107 flip-flops) and 1,110,948 um2,
+against 72,959 and 1,106,035 um2 at the freeze. The floorplan stage then counts 1,203,267 um2 of standard cells, a
+starting utilization of 52.9% in the frozen core.

@@ -201,13 +201,13 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
 Sign-off's ``rtl`` check compares the final netlist with the RTL register by register. It failed from the cloning
 stage on until the RTL gave every register that the flow may clone a reset, and kept ``fi_despread/step[0]`` and the
 ingress's carrier out of the logic of other cloned registers (specification, section RTL freeze; Back end to GDS,
-section Closing the rtl check). It now passes all its items on the cloning stage's database. On the final database of
-the whole run of ``057e810`` every register pairs and is proved, but 4 of the 64 random runs differ at the FI
-transform's first-stage outputs, which read its unreset, renamed delay lines; the pending list gives this as a design
-item. ``equiv`` proves the final netlist equal to the synthesized one.
-Two entries of ``[[retimed]]`` in the sign-off configuration name the registers that synthesis renames or removes:
-the FI transform's 16- and 8-entry delay lines, whose bits synthesis packs into two vectors under the names of the
-first two entries, and three bits of the FI and loss report registers that always load the constant report type.
+section Closing the rtl check). On the final database of the whole run of ``057e810`` every register paired and
+was proved, but 4 of the 64 random runs differed at the FI transform's first-stage outputs, which read its delay
+lines. Synthesis had built those lines, unpacked arrays in the RTL, as memories and packed their bits under other
+names, so the check could not pair them. The lines are now packed vectors, which keep their names, and the check
+passes all its items on the cloning stage's database without an entry for them. ``equiv`` proves the final netlist
+equal to the synthesized one. One entry of ``[[retimed]]`` in the sign-off configuration names three bits of the FI
+and loss report registers that always load the constant report type, which synthesis replaces by the constant.
 
 The Verilator runs use a copy of the kit's cell models in which the internal delayed copies of each flop's pins
 follow the pins, because Verilator ignores the timing checks that drive them. The Icarus run uses a copy in which

@@ -56,7 +56,7 @@ module sfd_fht32 (
         localparam int DEPTH = 1 << (5 - s);
 
         logic signed [WIDTH-1:0] in_value;
-        logic signed [WIDTH-1:0] line [DEPTH];
+        logic [DEPTH-1:0][WIDTH-1:0] line;
         logic signed [WIDTH-1:0] total;
         logic signed [WIDTH-1:0] difference;
         logic combine;

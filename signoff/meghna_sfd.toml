@@ -63,10 +63,6 @@ reason = "no register has a writable bit above bit 23, and bits not listed ignor
 
 # Registers that synthesis renames or removes
 [[retimed]]
-registers = ["fi_transform.stage[1].line*", "fi_transform.stage[2].line*"]
-reason = "synthesis packs the FI transform's 16- and 8-entry delay lines into two vectors each, whose bits reuse the entries' names: bit 19j+k of line[1] in the netlist is line[8+j][k] of the RTL in the first stage"
-
-[[retimed]]
 registers = ["report.arrival[1].data[61]", "report.arrival[1].data[62]", "report.arrival[2].data[63]"]
 reason = "these bits of the FI and loss report registers load the constant report type (3 and 4), and synthesis replaces the registers, which have no reset, by the constant"
 
