@@ -661,7 +661,7 @@ with the RTL register by register (Back end to GDS, section Closing the rtl chec
        partner (149 registers unproved); either family cloned alone passed
    * - the FI transform's delay lines are packed vectors (``logic [DEPTH-1:0][WIDTH-1:0] line``) in place of
        unpacked arrays, so that synthesis keeps them as registers under their RTL names
-     - the commit after ``60707ad``
+     - ``67e93fe``
      - synthesis built the arrays as memories and packed their bits under other names, so the check could not pair
        them and started them in random states of their own: 4 of 64 random runs differed at
        ``fi_transform.stage[1].out_value`` in cycle 11,934 on the final netlist of ``057e810``

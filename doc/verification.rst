@@ -205,7 +205,8 @@ section Closing the rtl check). On the final database of the whole run of ``057e
 was proved, but 4 of the 64 random runs differed at the FI transform's first-stage outputs, which read its delay
 lines. Synthesis had built those lines, unpacked arrays in the RTL, as memories and packed their bits under other
 names, so the check could not pair them. The lines are now packed vectors, which keep their names, and the check
-passes all its items on the cloning stage's database without an entry for them. ``equiv`` proves the final netlist
+passes all its items without an entry for them, on the cloning stage's database and on the final database of the
+whole run of ``67e93fe``; 5 of its 36,935 compare points rest on 20,000 random cycles rather than a proof. ``equiv`` proves the final netlist
 equal to the synthesized one. One entry of ``[[retimed]]`` in the sign-off configuration names three bits of the FI
 and loss report registers that always load the constant report type, which synthesis replaces by the constant.
 

@@ -172,3 +172,22 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 65.8% with macros, 57.1% without
+   * - `Whole run of 67e93fe <backend.rst>`_
+     - ``67e93fe``: clean checkout and empty build folder, ``make signoff THREADS=8 RECORD=1``, uninterrupted
+     - GDS, hand-off views, own checks and the full sign-off: SIGNOFF FAIL on ``slack`` (one endpoint); ``rtl``
+       passes; every own check passes but the clock report (one clock net with 4 antenna diodes, 9 pins)
+     - -0.003 (sign-off; the flow's final report gave -0.003)
+     - -0.003
+     - +0.070 at sign-off
+     - 0
+     - 0
+     - 65.5% with macros, 56.8% without
+   * - `A third ECO round <backend.rst>`_
+     - ``ed816c2`` on the build of ``67e93fe``, from its eco database
+     - a third ECO round and the final stage; sign-off's ``slack`` only
+     - -0.051 (sign-off)
+     - -0.224
+     - +0.070
+     - 0
+     - 0
+     -

@@ -8,51 +8,53 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of the whole run of commit `057e810` (Back end to GDS, section Whole run of
-057e810): eight SRAMs in two rows along the long edges, the logic band between them, and the signal wires over it.
-`flow/image.tcl` draws it.
+The picture is the eco stage's database of the whole run of commit `67e93fe` (Back end to GDS, section Whole run of
+67e93fe), which the final stage writes out with only the supply connections of the added cells: eight SRAMs in two
+rows along the long edges, the logic band between them, and the signal wires over it. `flow/image.tcl` draws it.
 
 ## Status
 
-The design is **not signed off**. The closing run is the whole run of `057e810`: `make signoff THREADS=8 RECORD=1`
+The design is **not signed off**. The closing run is the whole run of `67e93fe`: `make signoff THREADS=8 RECORD=1`
 from a clean checkout of that commit with an empty build folder, every stage through the GDS, the hand-off views, the
 own checks and the full sign-off in both modes at the three corners, which wrote `runs/signoff.csv`. No stage was
 copied from another build.
 
-Its sign-off verdict is SIGNOFF FAIL: 28 checks pass and `rtl` fails on one item. Every register of the final netlist
-now pairs with the RTL and its next state is proved, which the RTL changes after the freeze achieved (specification,
-section RTL freeze). Four of the check's 64 random runs still differ from the RTL at the FI transform's first-stage
-outputs, which read its delay lines. Those lines have no reset and synthesis renames them, so the check starts them in
-unrelated states; `signoff/pending` lists this as a design item with its planned fix, and sign-off run again on the
-same build with that row gives SIGNOFF OPEN (see the table). No release was made from this run. Every own check
-passes.
+Its sign-off verdict is SIGNOFF FAIL: 28 checks pass and `slack` fails on one endpoint, by 3 ps of setup at the slow
+corner, on the reset path into a copy of the power detector's `read_select`. `rtl` passes on the final netlist for
+the first time: every register pairs with the RTL and the random runs agree with it, since the FI transform's delay
+lines are now packed vectors that keep their names (specification, section RTL freeze). Every own check passes but
+the clock report, which counts four antenna diodes on one clock tree net as loads (9 pins against 8). A third ECO
+round on a fresh extraction, tried on the same build, made the setup miss larger (-0.051 ns), and the flow does not
+keep it (Back end to GDS, section A third ECO round). No release was made from this run; `signoff/pending` lists the
+setup miss as a design item.
 
 The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `057e810`: sign-off bench `test=workload` on the RTL and the final netlist |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `67e93fe`: sign-off bench `test=workload` on the RTL and the final netlist |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
 | Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and the own check `make netlist-latency` |
 | Bench | every run passes against the model | 15 of 15 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists (22 items) | same run |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | same run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (100%, and 100% in control logic) | same run |
-| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 73,629 cells without synthesis buffers (73,578 logic cells at sign-off), 11,107 registers | same run; specification section RTL freeze |
-| Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze); starting utilization 53% | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 52.96% | same run; sign-off `goals` and the floorplan check |
-| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.042 ns (func, slow), hold +0.069 ns (func and shift, fast); shift setup +10.96 ns at slow; every mode and corner passes; the flow's final report gave +0.042 and +0.069 ns | same run |
-| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.092 ns (core clock port registers, func) and 0.194 ns (every register, shift mode), 69.1 mW on the workload, IR drop 0.13% | same run |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 73,559 cells without synthesis buffers (73,508 logic cells at sign-off), 11,107 registers | same run; specification section RTL freeze |
+| Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze); starting utilization 53% | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 52.9% | same run; sign-off `goals` and the floorplan check |
+| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | **setup -0.003 ns (func, slow), one endpoint**; hold +0.070 ns (func and shift, fast); shift setup +13.26 ns at slow; every other mode and corner passes; the flow's final report gave -0.003 and +0.070 ns | same run |
+| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.109 ns (core clock port registers, func) and 0.164 ns (every register, shift mode), 68.9 mW on the workload, IR drop 0.11% | same run |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same run |
-| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | registers, outputs, clocks, resets, macros and loops pass: every register pairs and is proved; the random runs fail: 4 of 64 differ at `fi_transform.stage[1].out_value` in cycle 11,934 (pending, see below) | same run |
+| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | passes all 7 items: every register pairs; 5 of 36,935 compare points rest on 20,000 random cycles rather than a proof (sign-off's note), and the random runs agree | same run |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same run |
 | DRC | no marker | `drc` passes: the front, back and wells decks, no marker; the kit's extra rules left out (see below) | same run |
 | Scan | 8 chains, each in one domain | 8 chains, 11,470 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
 | Four-state reset simulation | no control output unknown after each reset | passes | own checks of the same run, `make four-state` |
 | Register fanout after routing | at most 24 loads | 24 at most; 11,470 register and 512 SRAM outputs checked | own checks of the same run, `make fanout-report` |
-| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.080 ns at slow (core clock), 0.058 ns (AXI clock) | own checks of the same run, `make clock-report` |
-| Register skew, core and AXI clocks, at slow | at most 0.367 ns (5% of 7.35 ns) | core clock 0.309 ns (2.433 to 2.742 ns), AXI clock 0.088 ns | own checks of the same run, `make clock-report` |
-| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.594 to 0.788 ns | own checks of the same run, `make clock-report` |
-| Sign-off verdict | SIGNOFF PASS | `--record` in the whole run: SIGNOFF FAIL, 28 passed, `rtl` failed (no pending row at `057e810`); the same build judged again with the `rtl:random` pending row: SIGNOFF OPEN, 29 passed, `rtl` open | same run; `build/signoff-full` and `build/signoff-full-pending` |
-| Repeatable stages | the same database at a pinned thread count | three clean builds at 8 threads (`69549be` twice, `3510634` once): the same cells, nets and DEF at every stage through routing, and the same bytes, but for the global-route database of `3510634`, which holds the same content; the whole run of `057e810` ran once and was not repeated, but its clone stage gave the same placed slack and clones as a trial build of the same RTL | `make compare-builds`, Back end to GDS, sections Whole run of 72c0d18 and Whole run of 3c03f8b |
+| Clock tree fanout in the own clock report | at most 8 pins a net | **9 on one net**: `clknet_5_18_1_clk_regs` drives 5 loads and 4 antenna diodes | own checks of the same run, `make clock-report` |
+| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.098 ns at slow (core clock), 0.081 ns (AXI clock) | own checks of the same run, `make clock-report` |
+| Register skew, core and AXI clocks, at slow | at most 0.367 ns (5% of 7.35 ns) | core clock 0.306 ns (2.418 to 2.725 ns), AXI clock 0.131 ns | own checks of the same run, `make clock-report` |
+| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.609 to 0.758 ns | own checks of the same run, `make clock-report` |
+| Sign-off verdict | SIGNOFF PASS | `--record` in the whole run: SIGNOFF FAIL, 28 passed, `slack` failed | same run; `build/signoff-full` |
+| Repeatable stages | the same database at a pinned thread count | a trial build of the same RTL at 8 threads gave the same floorplan, scan, power grid, placement and cloning databases as the whole run, byte for byte; three clean builds at 8 threads (`69549be` twice, `3510634` once) gave the same cells, nets and DEF at every stage through routing | `make compare-builds`, Back end to GDS, sections The FI transform's delay lines, Whole run of 72c0d18 and Whole run of 3c03f8b |
 
 ## Release 1.0
 
@@ -71,26 +73,29 @@ run's, and `make signoff` from a clean checkout of it builds the same databases,
 | views read back | `make read-views`: every port has its pin and, unless held, tied or unread, its arcs, at both corners; the models are optimistic by up to 0.45 ns in setup and 1.64 ns in output hold at slow (`runs/views.rst`) |
 | integration notes | `doc/integration.rst`, with the generated pin table `doc/pins.rst` |
 
-Release 1.0 is therefore **not signed off**. No release 1.1 has been made: the whole run of `057e810` did not give
+Release 1.0 is therefore **not signed off**. No release 1.1 has been made: the whole run of `67e93fe` did not give
 SIGNOFF PASS, so `--release` was not run on it. What stays open is listed below.
 
 ## What is open
 
-- `rtl` fails its random runs in the whole run of `057e810`: 4 of 64 runs differ from the RTL at
-  `fi_transform.stage[1].out_value` in cycle 11,934, while every register pairs and is proved. The FI transform's
-  delay lines have no reset, and synthesis packs them into vectors under other names (listed under `[[retimed]]`),
-  so the check starts them in states unrelated to the RTL's; the cause is reasoned and not traced inside the check.
-  The pending list gives it as a design item; the planned fix writes the lines as packed vectors, which synthesis
-  keeps as named registers. A reset on all 615 line bits would take the starting utilization over 53%.
+- Setup at slow misses by 3 ps on one endpoint in the whole run of `67e93fe`: the reset path from the core reset's
+  synchronizer into a copy of `power_det/read_select`. The copies of each `read_select` bit share one next-state gate,
+  a `sg13g2_nor2_1` whose output reaches all six copies across 0.13 pF, behind a `sg13g2_nand2b_1` with the same
+  load. The eco stage's second round repaired it to +0.061 ns from placement estimates of the nets that it changed,
+  and rerouting those nets lost 64 ps. A third round on a fresh extraction lost 117 ps the same way and ended at
+  -0.051 ns. `signoff/pending` lists it as a design item.
+- The own clock report misses on one net of the core clock tree that drives five loads and four antenna diodes, 9 pins
+  against the fanout limit of 8, counted as the Liberty's default fanout load counts them; sign-off's electrical check
+  counts diodes as capacitance only and passes.
 - The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.64 ns at slow
   on `rpt_valid`), because each output arc has one delay table; the integration notes give the margins to add.
 - The kit's extra DRC decks are not run on this design. Decks 0 (179 rules) and 4 (latch-up) run flat on one thread
   and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`, so the sign-off configuration leaves
   the kit's extra rules out, as sign-off does at a release over 10,000 cells. Extra decks 1, 2, 3 and 5 ran in the
   whole run of `639f4f1` and had no marker.
-- The design is about twice the 33,000 cells of the requirements: 73,629 cells at 9 lanes (the search controller alone
-  15,527), 12% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar (`make cells` on
-  commit `057e810`). Its starting utilization in the frozen core is 52.96%, against the planned 53%.
+- The design is about twice the 33,000 cells of the requirements: 73,559 cells at 9 lanes (the search controller alone
+  15,527), 11% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar (`make cells` on
+  commit `67e93fe`). Its starting utilization in the frozen core is 52.9%, against the planned 53%.
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre, so a carrier between
   two bins can be decoded wrongly (specification, section Format indicator).
 
@@ -164,5 +169,7 @@ reports the clock tree but leaves it as it is. The final stage reports timing fr
 - `doc/integration.rst`: how you place the block in a chip: outline, pins (`doc/pins.rst`), supply, layers, clocks,
   resets, port budgets, timing models, scan, antennas and fill.
 - `runs/`: the table of runs and a record of each run that decided something, with the latency and fanout report of
-  the whole run of `3c03f8b` (`runs/latency-fanout.rst`) and the readings of its hand-off views (`runs/views.rst`); the whole run of `057e810` gave the same detection latency (41 cycles) and largest register fanout (24), and its views were not read back.
+  the whole run of `3c03f8b` (`runs/latency-fanout.rst`) and the readings of its hand-off views (`runs/views.rst`);
+  the whole runs of `057e810` and `67e93fe` gave the same detection latency (41 cycles) and largest register fanout
+  (24), and their views were not read back.
 - `signoff/pending`: each sign-off check that fails, with its figure and reason.
