@@ -83,7 +83,9 @@ SIGNOFF PASS, so `--release` was not run on it. What stays open is listed below.
   a `sg13g2_nor2_1` whose output reaches all six copies across 0.13 pF, behind a `sg13g2_nand2b_1` with the same
   load. The eco stage's second round repaired it to +0.061 ns from placement estimates of the nets that it changed,
   and rerouting those nets lost 64 ps. A third round on a fresh extraction lost 117 ps the same way and ended at
-  -0.051 ns. `signoff/pending` lists it as a design item.
+  -0.051 ns. A probe of that round that repaired by sizing only, to 0.15 ns, gave +0.054 ns of setup in sign-off's
+  `slack` on its rerouted database (Back end to GDS, section A third ECO round); it is not yet in the flow, and no
+  whole run has used it. `signoff/pending` lists the miss as a design item.
 - The own clock report misses on one net of the core clock tree that drives five loads and four antenna diodes, 9 pins
   against the fanout limit of 8, counted as the Liberty's default fanout load counts them; sign-off's electrical check
   counts diodes as capacitance only and passes.
