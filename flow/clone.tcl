@@ -194,7 +194,7 @@ puts "Register clones: $total_clones"
 # repair_design buffers for slew and fanout only; one setup pass on the worst paths restores the drive
 # strengths that placement had chosen around the cloned registers.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $placement_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
 repair_timing -setup -skip_gate_cloning -repair_tns 0 -max_passes 10
 

@@ -362,11 +362,11 @@ constrain_tree
 # Legalize the tree, then repair from placement parasitics
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $placement_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_setup_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # Setup repair removes buffers, which can leave a driver over its fanout limit
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $placement_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement
 

@@ -17,7 +17,7 @@ global_placement -timing_driven -routability_driven -density $placement_density
 
 # Buffer for slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $placement_slew_margin -cap_margin $repair_cap_margin
 
 # Legalize
 detailed_placement

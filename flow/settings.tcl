@@ -100,6 +100,10 @@ set axi_delay_cells_max 40
 # Margins cover the step from the flow's parasitics to sign-off's extraction: the trial build missed an
 # SRAM output's 64 fF limit and SRAM input hold at the slow corner by 67 ps with none.
 set repair_slew_margin 20
+# Until global routing, data slews are held to 1.0 ns, 60% under the library's 2.51 ns limit. The setup miss of
+# the whole run of 29d73f6 ran through an sg13g2_nand2b_1 and an sg13g2_nor2_1 that placement left at 1.15 and
+# 1.62 ns of slew, and that read 1.21 and 1.78 ns extracted. The ECO rounds keep the looser margin.
+set placement_slew_margin 60
 set repair_cap_margin 20
 set repair_setup_passes 10
 # The release build's worst path read 0.33 ns worse at sign-off than at global route
