@@ -185,107 +185,119 @@ proc skew_pass {clock_name low high pass} {
     set changed 0
     set skipped 0
     set late_gates {}
-    dict for {name times} $leaves {
-        set first [tcl::mathfunc::min {*}$times]
-        set last [tcl::mathfunc::max {*}$times]
-        if {$first >= $low && $last <= $high} {
-            continue
-        }
-        set leaf [$block findInst $name]
-        set input [skew_input $leaf]
-        set net [[skew_output $leaf] getNet]
-        set pure 1
-        foreach term [skew_loads $net] {
-            if {[skew_is_tree_cell [$term getInst]]} {
-                set pure 0
+    # Delay cells first, joins after them. The estimator records netlist edits from the last estimate_parasitics
+    # until the first buffer insertion ends, and that insertion stops with EST-0104 if it finds one: in the whole
+    # run of d41060d a join came first and the eco stage stopped there.
+    foreach phase {delay join} {
+        dict for {name times} $leaves {
+            set first [tcl::mathfunc::min {*}$times]
+            set last [tcl::mathfunc::max {*}$times]
+            if {$first >= $low && $last <= $high} {
+                continue
             }
-        }
-        set input_time [balance_arrival [skew_pin $input]]
-        if {!$pure && $first < $low} {
-            # An early leaf that also drives tree cells: its registers move behind a buffer of their own, which
-            # the next pass judges as a leaf
-            set sinks [lmap term [skew_loads $net] {expr {[skew_is_tree_cell [$term getInst]] ? [continue] : [skew_pin $term]}}]
-            lassign [skew_centre $leaf] x y
-            insert_buffer -buffer_cell $skew_sink_buffer -load_pins $sinks \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name clock_skew_delay_${skew_round}_$skew_count -net_name clock_skew_net_${skew_round}_$skew_count
-            [[lindex [skew_loads $net] 0] getNet] setSigType CLOCK
-            [[sta::sta_to_db_pin [lindex $sinks 0]] getNet] setSigType CLOCK
-            puts [format "Skew: early leaf %s at %.3f ns also drives tree cells; its %d registers get %s" $name $first \
-                [llength $sinks] $skew_sink_buffer]
-            incr skew_count
-            incr changed
-            continue
-        }
-        if {!$pure || $input_time eq "" || [$input getNet] eq "NULL"} {
-            puts [format "Skew: leaf %s from %.3f to %.3f ns also drives tree cells, left as it is" $name $first $last]
-            incr skipped
-            continue
-        }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set inner [expr {$mean - $input_time}]
-        set old_net [$input getNet]
-        if {$last > $high} {
-            # Late: the free net of the same branch that brings the leaf nearest the centre
-            set branch [skew_branch $old_net]
-            lassign [skew_centre $leaf] x y
-            set best ""
-            set best_error [expr {abs($mean - $centre)}]
-            set index 0
-            foreach parent [expr {[dict exists $parents $branch] ? [dict get $parents $branch] : {}}] {
-                lassign $parent parent_name time point free
-                if {$free > 0 && $parent_name ne [$old_net getName] && $parent_name ne [$net getName]} {
-                    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                    if {$distance <= $span} {
-                        set estimate [expr {$time + [ord::dbu_to_microns $distance] * $clock_wire_delay_per_um + $inner}]
-                        set error [expr {abs($estimate - $centre)}]
-                        if {$error < $best_error && $estimate - ($last - $mean) >= $low} {
-                            set best_error $error
-                            set best [list $index $parent_name $estimate]
+            set leaf [$block findInst $name]
+            set input [skew_input $leaf]
+            set net [[skew_output $leaf] getNet]
+            set pure 1
+            foreach term [skew_loads $net] {
+                if {[skew_is_tree_cell [$term getInst]]} {
+                    set pure 0
+                }
+            }
+            set joins [expr {$pure && [$input getNet] ne "NULL" && $last > $high}]
+            if {$joins != ($phase eq "join")} {
+                continue
+            }
+            if {$joins && $skew_count == 0} {
+                error "Skew: a leaf would be joined before any delay cell (EST-0104)"
+            }
+            set input_time [balance_arrival [skew_pin $input]]
+            if {!$pure && $first < $low} {
+                # An early leaf that also drives tree cells: its registers move behind a buffer of their own, which
+                # the next pass judges as a leaf
+                set sinks [lmap term [skew_loads $net] {expr {[skew_is_tree_cell [$term getInst]] ? [continue] : [skew_pin $term]}}]
+                lassign [skew_centre $leaf] x y
+                insert_buffer -buffer_cell $skew_sink_buffer -load_pins $sinks \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name clock_skew_delay_${skew_round}_$skew_count -net_name clock_skew_net_${skew_round}_$skew_count
+                [[lindex [skew_loads $net] 0] getNet] setSigType CLOCK
+                [[sta::sta_to_db_pin [lindex $sinks 0]] getNet] setSigType CLOCK
+                puts [format "Skew: early leaf %s at %.3f ns also drives tree cells; its %d registers get %s" $name $first \
+                    [llength $sinks] $skew_sink_buffer]
+                incr skew_count
+                incr changed
+                continue
+            }
+            if {!$pure || $input_time eq "" || [$input getNet] eq "NULL"} {
+                puts [format "Skew: leaf %s from %.3f to %.3f ns also drives tree cells, left as it is" $name $first $last]
+                incr skipped
+                continue
+            }
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set inner [expr {$mean - $input_time}]
+            set old_net [$input getNet]
+            if {$last > $high} {
+                # Late: the free net of the same branch that brings the leaf nearest the centre
+                set branch [skew_branch $old_net]
+                lassign [skew_centre $leaf] x y
+                set best ""
+                set best_error [expr {abs($mean - $centre)}]
+                set index 0
+                foreach parent [expr {[dict exists $parents $branch] ? [dict get $parents $branch] : {}}] {
+                    lassign $parent parent_name time point free
+                    if {$free > 0 && $parent_name ne [$old_net getName] && $parent_name ne [$net getName]} {
+                        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                        if {$distance <= $span} {
+                            set estimate [expr {$time + [ord::dbu_to_microns $distance] * $clock_wire_delay_per_um + $inner}]
+                            set error [expr {abs($estimate - $centre)}]
+                            if {$error < $best_error && $estimate - ($last - $mean) >= $low} {
+                                set best_error $error
+                                set best [list $index $parent_name $estimate]
+                            }
                         }
                     }
+                    incr index
                 }
-                incr index
-            }
-            if {$best eq ""} {
-                puts [format "Skew: late leaf %s at %.3f ns, no earlier net of its branch nearby" $name $mean]
-                if {[string match gate:* $branch]} {
-                    dict set late_gates [string range $branch 5 end] 1
+                if {$best eq ""} {
+                    puts [format "Skew: late leaf %s at %.3f ns, no earlier net of its branch nearby" $name $mean]
+                    if {[string match gate:* $branch]} {
+                        dict set late_gates [string range $branch 5 end] 1
+                    }
+                    incr skipped
+                    continue
                 }
-                incr skipped
-                continue
-            }
-            lassign $best index parent_name estimate
-            set parent [lindex [dict get $parents $branch] $index]
-            dict set parents $branch [lreplace [dict get $parents $branch] $index $index \
-                [lreplace $parent 3 3 [expr {[lindex $parent 3] - 1}]]]
-            $input disconnect
-            $input connect [$block findNet $parent_name]
-            puts [format "Skew: late leaf %s at %.3f ns joined to %s, estimated %.3f ns" $name $mean $parent_name $estimate]
-            incr changed
-        } else {
-            # Early: delay cells at the input, the one whose added delay is nearest to what is missing
-            set missing [expr {$centre - $mean}]
-            set cell ""
-            set best_error $missing
-            foreach {candidate delay} $skew_delay_cells {
-                if {abs($missing - $delay) < $best_error} {
-                    set best_error [expr {abs($missing - $delay)}]
-                    set cell $candidate
+                lassign $best index parent_name estimate
+                set parent [lindex [dict get $parents $branch] $index]
+                dict set parents $branch [lreplace [dict get $parents $branch] $index $index \
+                    [lreplace $parent 3 3 [expr {[lindex $parent 3] - 1}]]]
+                $input disconnect
+                $input connect [$block findNet $parent_name]
+                puts [format "Skew: late leaf %s at %.3f ns joined to %s, estimated %.3f ns" $name $mean $parent_name $estimate]
+                incr changed
+            } else {
+                # Early: delay cells at the input, the one whose added delay is nearest to what is missing
+                set missing [expr {$centre - $mean}]
+                set cell ""
+                set best_error $missing
+                foreach {candidate delay} $skew_delay_cells {
+                    if {abs($missing - $delay) < $best_error} {
+                        set best_error [expr {abs($missing - $delay)}]
+                        set cell $candidate
+                    }
                 }
+                if {$cell eq ""} {
+                    incr skipped
+                    continue
+                }
+                lassign [skew_centre $leaf] x y
+                insert_buffer -buffer_cell $cell -load_pins [list [skew_pin $input]] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name clock_skew_delay_${skew_round}_$skew_count -net_name clock_skew_net_${skew_round}_$skew_count
+                [$input getNet] setSigType CLOCK
+                puts [format "Skew: early leaf %s at %.3f ns gets %s for %.3f ns" $name $mean $cell $missing]
+                incr skew_count
+                incr changed
             }
-            if {$cell eq ""} {
-                incr skipped
-                continue
-            }
-            lassign [skew_centre $leaf] x y
-            insert_buffer -buffer_cell $cell -load_pins [list [skew_pin $input]] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name clock_skew_delay_${skew_round}_$skew_count -net_name clock_skew_net_${skew_round}_$skew_count
-            [$input getNet] setSigType CLOCK
-            puts [format "Skew: early leaf %s at %.3f ns gets %s for %.3f ns" $name $mean $cell $missing]
-            incr skew_count
-            incr changed
         }
     }
 
@@ -325,6 +337,9 @@ proc skew_pass {clock_name low high pass} {
         if {$best eq ""} {
             puts [format "Skew: clock gate %s, latest leaf at %.3f ns, has no earlier net nearby" $gate_name $last]
             continue
+        }
+        if {$skew_count == 0} {
+            error "Skew: a clock gate would be joined before any delay cell (EST-0104)"
         }
         lassign $best index parent_name estimate
         set parent [lindex [dict get $parents $branch] $index]
@@ -497,11 +512,6 @@ if {![info exists skew_round]} {
     set skew_round 1
 }
 proc repair_clock_skew {clock_name width passes sram_band} {
-    # The estimator records netlist edits from the last estimate_parasitics until a repair command ends, and the
-    # next repair command stops with EST-0104 if it finds any. A leaf's join below is such an edit. A hold repair
-    # 5 ns under zero finds nothing to change and ends that recording, so the joins can come first in a pass: in
-    # the whole run of d41060d the first join preceded the first delay cell, and the eco stage stopped there.
-    repair_timing -hold -hold_margin -5
     set leaves [skew_leaves $clock_name]
     set total 0
     if {[skew_report $clock_name $leaves] > $width} {
