@@ -211,3 +211,21 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 65.5% with macros, 56.8% without
+   * - `Slews before routing <backend.rst>`_
+     - ``d41060d``: clean checkout and empty build folder, ``make signoff THREADS=8 RECORD=1``
+     - detailed routing; the eco stage stopped in its first round (EST-0104)
+     - -0.152 (global routing, after repair)
+     - -0.385
+     - +0.063
+     - 0
+     - 0
+     - 66% at global routing
+   * - `Slews before routing <backend.rst>`_ (the eco stage of ``ecc151f``)
+     - ``ecc151f`` on the build of ``d41060d``, resumed from the eco stage; not a whole run
+     - GDS and hand-off views
+     - -0.082 (the flow's final report)
+     - -0.159
+     - +0.071
+     - 0
+     - 0
+     - 66%

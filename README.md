@@ -26,6 +26,14 @@ stage, a third ECO round that sizes cells only, took that path from -0.003 to +0
 Every own check passes, the clock report too: the eco stage now copies the driver of a clock net that antenna diodes
 take past the fanout limit. No release was made from this run; `signoff/pending` lists the setup miss as a design item.
 
+The flow has changed since (Back end to GDS, section Slews before routing). Commit `d41060d` holds data slews to
+1.0 ns until global routing; the path into `read_select`, which had +0.50 ns by the estimates after the clock tree
+in `29d73f6`, had +1.94 ns by those after global routing. Its whole run stopped in the eco stage (EST-0104), which `ecc151f` mends by ordering the clock skew
+repair's edits. The eco and settle stages of `ecc151f`, run on the build of `d41060d` resumed from the eco stage,
+ended at -0.082 ns of setup in the flow's final report, on four other endpoints in the noise estimator and the search
+controller. That build is not a whole run, and no whole run of `ecc151f` has been made, so the table below keeps the
+figures of `29d73f6`.
+
 The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
 | target | specification | measured | run and commit |
@@ -76,15 +84,14 @@ did not give SIGNOFF PASS, so `--release` was not run on them. What stays open i
 
 ## What is open
 
-- Setup at slow misses by up to 17 ps on three endpoints in the whole run of `29d73f6`: the reset path from the core
-  reset's synchronizer into copies of `power_det/read_select`. The reset reaches them through `sg13g2_buf_1` and
-  small gates that each drive 0.09 to 0.14 pF, and ends in one next-state gate, a `sg13g2_nor2_1` behind a
-  `sg13g2_nand2b_1`, whose output crosses all six copies of the bit. The eco stage's rounds judge the nets that they
-  change from placement estimates and lose on rerouting: a third round with the second round's margins ended at
-  -0.051 ns on the eco database of `67e93fe`; the settle stage's sizing-only round gave +0.054 ns there, and -0.017 ns
-  in this run, where the second round's rerouting had left another input (Back end to GDS, sections A third ECO round
-  and Whole run of 29d73f6). The fix belongs before routing, in that reset's next-state logic. `signoff/pending` lists
-  the miss as a design item.
+- Setup at slow misses. In the whole run of `29d73f6` it missed by up to 17 ps on three endpoints, on the reset path
+  from the core reset's synchronizer into copies of `power_det/read_select`, through small gates that drove 0.12 to
+  0.14 pF at slews up to 1.7 ns. Holding data slews to 1.0 ns before routing (`d41060d`) removed that cause. The
+  ECO rounds still judge the nets that they change from placement estimates, and the next extraction read 0.15 to
+  0.21 ns worse in the eco and settle stages of `ecc151f` on the build of `d41060d`, which ended at -0.082 ns on
+  `noise_est/job_estimate_valid` and three other endpoints (Back end to GDS, sections Whole run of 29d73f6 and Slews
+  before routing). The next step is in the ECO rounds: judge the changed nets from their routes. `signoff/pending`
+  lists the miss as a design item.
 - The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.64 ns at slow
   on `rpt_valid`), because each output arc has one delay table; the integration notes give the margins to add.
 - The kit's extra DRC decks are not run on this design. Decks 0 (179 rules) and 4 (latch-up) run flat on one thread
@@ -132,11 +139,15 @@ Make `build/` a link to a roomy folder first if you like; every result goes ther
 Stages rerun when the content of their inputs changes, and each saves a database under `build/STAGE/`. `THREADS`
 pins the thread count (default 4); `BUILD_DIR` puts a build elsewhere.
 
+From placement to global routing, repair holds data slews to 1.0 ns, 60% under the library's 2.51 ns limit, so
+that no gate that the clone and placement stages leave weak drives a long net at a slew that extraction then makes
+worse; the ECO rounds hold them to 2.0 ns.
+
 The eco stage extracts the routed design with the kit's OpenRCX rules and scales the capacitance as sign-off does
 (1.12 at slow, 0.88 at fast). Its first round repairs the clock tree on those parasitics (`flow/skew.tcl`): each leaf
 of the core clock whose registers arrive after a window of 0.28 ns joins an earlier net of its branch nearby, or its
-clock gate does, each leaf before the window gets a delay cell at its input, and each SRAM clock is held to its lead
-over its bank's registers. The round then puts a delay cell before each hold endpoint under its margin, repairs slew,
+clock gate does, each leaf before the window gets a delay cell at its input (each pass adds its delay cells before
+its joins), and each SRAM clock is held to its lead over its bank's registers. The round then puts a delay cell before each hold endpoint under its margin, repairs slew,
 capacitance, fanout, setup and hold from the same parasitics, and reroutes only the nets that changed. A second round
 on a fresh extraction repairs the data paths again unless the first already left +0.04 ns of setup and hold; it
 reports the clock tree but leaves it as it is. Each round ends by copying the driver of any clock tree net that
