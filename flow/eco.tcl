@@ -30,6 +30,14 @@ set eco_setup_arguments [list -setup_margin $eco_setup_margin -repair_tns 100 -m
 if {$eco_sizing_only} {
     lappend eco_setup_arguments -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
+# A move that repair tries and takes back leaves its nets on placement estimates for the rest of the session. On
+# the settle round of the resumed build of ecc151f these read +0.140 ns where the extraction read -0.072 ns: the
+# output net of a nor2_1 on the worst path, which no round changed, was estimated at 0.037 pF and extracted at
+# 0.051 pF. After repair, every net whose pins did not change gets its extracted parasitics back, and sizing
+# alone repairs what they show, for at most this many passes.
+set eco_extracted_passes 3
+set eco_extracted_arguments [list -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]
 set eco_hold_buffer_percent 5
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_setup_room 1.0
@@ -97,6 +105,61 @@ proc net_signatures {} {
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
+}
+
+# The extracted parasitics of every net whose pins differ nowhere from SIGNATURES_BEFORE, with each corner's
+# capacitance scale as flow/extract.tcl writes it. Reading the whole extraction instead gives a changed net the
+# pins of its old wire (STA-1651).
+proc read_unchanged_parasitics {spef signatures_before} {
+    global build_dir eco_round
+    set changed [dict create]
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+            dict set changed $name 1
+        }
+    }
+    set outputs [dict create]
+    foreach corner {slow fast} {
+        dict set outputs $corner [open $build_dir/eco/unchanged.$eco_round.$corner.spef w]
+    }
+    # SPEF names escape brackets and dollar signs; the database's do not
+    set input [open $spef.spef]
+    set section header
+    set skipped [dict create]
+    set kept 1
+    while {[gets $input line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set section names
+        } elseif {$line eq "*PORTS" || [string match {\*D_NET *} $line]} {
+            set section nets
+        }
+        if {$section eq "names" && [regexp {^(\*[0-9]+) (.*)$} $line -> index name] &&
+            [dict exists $changed [string map {\\ {}} $name]]} {
+            dict set skipped $index 1
+        }
+        if {[string match {\*D_NET *} $line]} {
+            set net [lindex [split $line] 1]
+            set kept [expr {![dict exists $skipped $net] && ![dict exists $changed [string map {\\ {}} $net]]}]
+        }
+        if {$kept} {
+            if {$section eq "header" && $line eq "*C_UNIT 1 PF"} {
+                puts [dict get $outputs slow] "*C_UNIT 1.12 PF"
+                puts [dict get $outputs fast] "*C_UNIT 0.88 PF"
+            } else {
+                puts [dict get $outputs slow] $line
+                puts [dict get $outputs fast] $line
+            }
+        }
+        if {$line eq "*END"} {
+            set kept 1
+        }
+    }
+    close $input
+    foreach corner {slow fast} {
+        close [dict get $outputs $corner]
+        read_spef -corner $corner $build_dir/eco/unchanged.$eco_round.$corner.spef
+    }
+    puts "ECO: extracted parasitics read again on all nets but [dict size $changed] changed or new ones"
 }
 
 # Clock tree nets that antenna diodes took past the fanout limit. The Liberty gives every input pin, a diode's too,
@@ -373,6 +436,15 @@ if {!$eco_sizing_only} {
 repair_timing -setup {*}$eco_setup_arguments
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# Sizing on the extracted parasitics of the nets that repair left as they were
+for {set pass 1} {1} {incr pass} {
+    read_unchanged_parasitics $::env(ECO_PARASITICS) $signatures_before
+    report_eco extracted_again_$pass
+    if {$pass > $eco_extracted_passes || [sta::worst_slack_cmd max] >= $eco_setup_margin * 1e-9} {
+        break
+    }
+    repair_timing -setup {*}$eco_extracted_arguments
+}
 
 # Legalize only new and resized cells: the rest are locked in place
 set changed_insts {}
