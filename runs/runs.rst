@@ -229,3 +229,12 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 66%
+   * - `Extracted parasitics after repair <backend.rst>`_
+     - ``40edaba``: the settle stage alone, on the eco database of the resumed build of ``ecc151f``; not a whole run
+     - settle, then extracted and reported as in the final stage
+     - +0.136 (fresh extraction)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 66%

@@ -148,7 +148,10 @@ The eco stage extracts the routed design with the kit's OpenRCX rules and scales
 of the core clock whose registers arrive after a window of 0.28 ns joins an earlier net of its branch nearby, or its
 clock gate does, each leaf before the window gets a delay cell at its input (each pass adds its delay cells before
 its joins), and each SRAM clock is held to its lead over its bank's registers. The round then puts a delay cell before each hold endpoint under its margin, repairs slew,
-capacitance, fanout, setup and hold from the same parasitics, and reroutes only the nets that changed. A second round
+capacitance, fanout, setup and hold from the same parasitics. A net that repair touches, even by a move that it
+takes back, is estimated from placement for the rest of the round, so the round then reads the extraction again for
+every net whose pins did not change and sizes cells on that view, for up to three passes, before it reroutes only
+the nets that changed. A second round
 on a fresh extraction repairs the data paths again unless the first already left +0.04 ns of setup and hold; it
 reports the clock tree but leaves it as it is. Each round ends by copying the driver of any clock tree net that
 antenna diodes took past the fanout limit of 8, since the Liberty counts a diode's pin as one load: the copy, beside
