@@ -9,12 +9,13 @@ of these blocks, one for each group of eight carriers, each in a slot with the c
 demodulators to its south. What the block does at its ports is given in the interface description, and its behaviour in
 the specification.
 
-The figures below come from the whole run of ``72c0d18`` (Back end to GDS, section Whole run of 72c0d18), whose hand-off
-views are the files named here: ``meghna_sfd.gds``, the abstract ``meghna_sfd.lef``, the timing models
-``meghna_sfd_slow.lib`` and ``meghna_sfd_fast.lib``, the netlist ``meghna_sfd.v`` and the functional constraints
-``meghna_sfd_func.sdc`` with ``meghna_sfd_common.sdc``. That run is not signed off (the README gives what is open).
-The whole run of ``3c03f8b`` (same section title) repeated every stage before the eco stage, and its eco stage repaired
-the clock tree as well as the data paths; the insertion delays below are that run's.
+The hand-off views named here are those of release 1.1, the whole run of ``103e874`` (Back end to GDS, section Whole
+run of 103e874): ``meghna_sfd.gds``, the abstract ``meghna_sfd.lef``, the timing models ``meghna_sfd_slow.lib`` and
+``meghna_sfd_fast.lib``, the netlist ``meghna_sfd.v`` and the functional constraints ``meghna_sfd_func.sdc`` with
+``meghna_sfd_common.sdc``. That run is signed off. Its outline, pins and supply straps come from floorplan and power
+grid scripts that have not changed since the whole run of ``72c0d18`` (same section title), so the tables of those
+still hold. The other tables that name ``72c0d18`` give that run's figures. The static IR drop, the insertion delays
+and the models' margins are those of ``103e874``.
 
 Outline and origin
 ------------------
@@ -142,22 +143,22 @@ You must connect every strap. The block's static IR drop was measured with an id
 Along a strap the drop is small, because a TopMetal1 strap of 2.2 um has 0.0095 ohm per um and carries about 1 mA. With
 your straps 75.6 um apart it adds less than 0.01 mV.
 
-.. list-table:: Static IR drop, sign-off of the whole run of 72c0d18
+.. list-table:: Static IR drop, sign-off of the whole run of 103e874
    :header-rows: 1
 
    * - figure
      - value
    * - block power, sustained workload
-     - 67.7 mW at 1.2 V
-   * - block's static drop, worse rail (``VSS``)
-     - 0.11% (1.34 mV)
+     - 68.9 mW at 1.2 V
+   * - block's static drop, worse rail (``VDD``)
+     - 0.11% (1.37 mV)
    * - the specification's limit
      - 3% per rail, for the drop at the cells from your supply
    * - left for your grid, at this power
      - 2.89% per rail, at the block's straps
 
 The limit is shared out between the levels, since the drops add. The block's share rises with its activity, so keep some
-of the 2.89% in hand. Four blocks draw about 271 mW from your grid at this workload.
+of the 2.89% in hand. Four blocks draw about 276 mW from your grid at this workload.
 
 Layers
 ------
@@ -213,7 +214,7 @@ the block is a synchronous path, and the block's constraints add these 100 ps to
 setup, 0.15 ns for hold). The timing models carry no check between the block's own registers, so no timing run at your
 level will show a larger skew. Check the arrival at the two pins yourself once your clock tree is built.
 
-.. list-table:: Insertion delay from each clock pin, whole run of 3c03f8b (ns)
+.. list-table:: Insertion delay from each clock pin, whole run of 103e874 (ns)
    :header-rows: 1
 
    * - clock
@@ -224,33 +225,33 @@ level will show a larger skew. Check the arrival at the two pins yourself once y
      - timing model, min to max
    * - ``clk``
      - slow
-     - 2.549
-     - 2.656
-     - 2.828
-     - 1.805 to 2.865
+     - 2.430
+     - 2.534
+     - 2.711
+     - 1.703 to 2.732
    * - ``clk``
      - fast
-     - 1.135
-     - 1.199
-     - 1.281
-     - 0.818 to 1.295
+     - 1.093
+     - 1.156
+     - 1.233
+     - 0.771 to 1.233
    * - ``axi_clk``
      - slow
-     - 2.693
-     - 2.774
-     - 2.849
-     - 2.692 to 2.878
+     - 2.621
+     - 2.709
+     - 2.765
+     - 2.621 to 2.866
    * - ``axi_clk``
      - fast
-     - 1.146
-     - 1.176
-     - 1.206
-     - 1.145 to 1.222
+     - 1.110
+     - 1.148
+     - 1.180
+     - 1.108 to 1.219
 
 The register columns are the block's clock report (``make clock-report``), with extracted RC at its nominal value at
 both corners. The model column is the minimum and maximum clock tree path of each timing model, as ``make read-views``
 printed it for that run. Each SRAM clock leads
-its bank registers by 0.56 to 0.83 ns at slow, which is why the model's minimum for ``clk`` lies below every register's
+its bank registers by 0.62 to 0.74 ns at slow, which is why the model's minimum for ``clk`` lies below every register's
 latency.
 
 Your tree should bring the block's registers in line with your own, so make each clock pin early by about the mean
@@ -399,7 +400,7 @@ small top, with the block's own constraints counted from the clock pins and the 
 delay arcs. It compared the slack at every port with that of the final netlist and the same corner's parasitics, timed
 with the same constraints. The model was optimistic by up to these amounts.
 
-.. list-table:: How far the models are optimistic against the block's own timing, whole run of 72c0d18 (ns)
+.. list-table:: How far the models are optimistic against the block's own timing, whole run of 103e874 (ns)
    :header-rows: 1
 
    * - interface
@@ -408,48 +409,48 @@ with the same constraints. The model was optimistic by up to these amounts.
      - setup, fast
      - hold, fast
    * - symbol inputs
-     - 0.176
-     - 0.177
-     - 0.077
-     - 0.078
+     - 0.228
+     - 0.169
+     - 0.093
+     - 0.075
    * - ``sym_ready``
      - 0
-     - 0.083
+     - 0.081
      - 0
-     - 0.034
+     - 0.033
    * - report outputs (worst port ``rpt_valid``)
      - 0
-     - 1.636
+     - 1.339
      - 0
-     - 0.653
+     - 0.591
    * - ``rpt_ready``
-     - 0.281
-     - 0.143
-     - 0.094
-     - 0.063
+     - 0.217
+     - 0.159
+     - 0.092
+     - 0.071
    * - AXI inputs
-     - 0.453
-     - 0.212
-     - 0.170
-     - 0.086
+     - 0.440
+     - 0.219
+     - 0.167
+     - 0.089
    * - AXI outputs (``s_axil_rdata`` and the valids)
      - 0
-     - 1.070
+     - 1.544
      - 0
-     - 0.410
+     - 0.617
    * - scan inputs
-     - 0.177
-     - 0.176
-     - 0.078
-     - 0.077
+     - 0.173
+     - 0.171
+     - 0.073
+     - 0.073
    * - scan outputs
      - 0
-     - 0.087
+     - 0.086
      - 0
-     - 0.036
+     - 0.035
 
-The hold figures at the outputs come from the single delay table. The real earliest output arrives up to 1.64 ns
-(``rpt_valid``) before the model's at slow and 0.65 ns at fast. At the inputs the models' checks are looser than the
+The hold figures at the outputs come from the single delay table. The real earliest output arrives up to 1.54 ns
+(``s_axil_rdata[19]``) before the model's at slow and 0.62 ns at fast. At the inputs the models' checks are looser than the
 block's by about 5% of the clock insertion delay and of the path from the pin, which is the size of the block's OCV
 derate. Until a run with better models replaces these, add the figures as margin to the hold checks of your registers
 that take the block's outputs, and to the setup and hold of the paths that feed its inputs. The latest output arrival
@@ -595,8 +596,9 @@ TopMetal2 straps and fill over the block count toward TopMetal2.
 What was run and what was not
 -----------------------------
 
-The figures here come from the whole run of 72c0d18 and from readings of its final files. The pin table, the reading
-of the views at both corners, the antenna areas and the density figures were produced from that run's abstract, models,
-final database and GDS. The grid of the pins, the supply connection and the pin alignment come from one trial OpenROAD
-session with the abstract of the whole run of d2fe3b2 alone, whose pins and straps are those of 72c0d18. No chip-level timing, antenna check, fill or DRC has been run with the block, and the block in MY has
-not been through sign-off.
+The figures here come from the whole runs of 72c0d18 and 103e874 and from readings of their final files. The pin
+table, the antenna areas and the density figures were produced from the abstract, final database and GDS of 72c0d18.
+The insertion delays, the static IR drop and the reading of the views at both corners come from 103e874. The grid of
+the pins, the supply connection and the pin alignment come from one trial OpenROAD session with the abstract of the
+whole run of d2fe3b2 alone, whose pins and straps are those of 72c0d18. No chip-level timing, antenna check, fill or
+DRC has been run with the block, and the block in MY has not been through sign-off.

@@ -238,3 +238,12 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 66%
+   * - `Whole run of 103e874 <backend.rst>`_ (release 1.1)
+     - ``103e874``: clean checkout and empty build folder, ``make signoff THREADS=8 RECORD=1``
+     - sign-off, SIGNOFF PASS
+     - +0.137 (sign-off)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 65.8% with macros, 57.1% without

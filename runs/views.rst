@@ -128,3 +128,85 @@ PASS``. The clock tree paths of the models changed with the tree:
    * - largest optimism of the model against the block, setup and hold
      - 0.452 ns (AXI inputs) and 1.599 ns (report outputs)
      - 0.170 ns (AXI inputs) and 0.637 ns (report outputs)
+
+Views of the whole run of 103e874
+---------------------------------
+
+The reading was repeated on the hand-off views of the whole run of ``103e874`` (Back end to GDS, section Whole run of
+103e874), the views of release 1.1: ``make read-views THREADS=2`` on that build, after its sign-off. Pins and arcs
+came out as in the first reading: 215 netlist port bits, 215 abstract signal pins with shapes, 202 ports with arcs,
+and the same 13 ports without arcs. Both corners gave ``read_views: PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - clock tree path in the model, ``clk``
+     - 1.703 to 2.732 ns
+     - 0.771 to 1.233 ns
+   * - clock tree path in the model, ``axi_clk``
+     - 2.621 to 2.866 ns
+     - 1.108 to 1.219 ns
+   * - largest optimism of the model against the block, setup and hold
+     - 0.440 ns (AXI inputs) and 1.544 ns (AXI outputs)
+     - 0.167 ns (AXI inputs) and 0.617 ns (AXI outputs)
+
+How far each model is optimistic against the block's own timing, at the worst port of each interface (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - symbol inputs
+     - 0.228
+     - 0.169
+     - 0.093
+     - 0.075
+   * - ``sym_ready``
+     - 0
+     - 0.081
+     - 0
+     - 0.033
+   * - report outputs
+     - 0
+     - 1.339
+     - 0
+     - 0.591
+   * - ``rpt_ready``
+     - 0.217
+     - 0.159
+     - 0.092
+     - 0.071
+   * - AXI inputs
+     - 0.440
+     - 0.219
+     - 0.167
+     - 0.089
+   * - AXI outputs
+     - 0
+     - 1.544
+     - 0
+     - 0.617
+   * - scan inputs
+     - 0.173
+     - 0.171
+     - 0.073
+     - 0.073
+   * - scan outputs
+     - 0
+     - 0.086
+     - 0
+     - 0.035
+
+The AXI outputs now lead the hold figures at both corners (1.544 ns at slow, on ``s_axil_rdata[19]``), ahead of the
+report outputs (1.339 ns, against 1.636 ns in the first reading); the cause is the same single delay table of each
+output arc. The slacks that the reading prints count every budget from the clock port, before your tree makes the pin
+early by the block's insertion delay, so the report outputs' -1.888 ns of setup in the block's own timing is the
+reading's convention, not a miss: sign-off, which counts from the clock tree, gave the outputs +0.675 ns of setup at
+slow.

@@ -8,101 +8,102 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 
 ![Routed layout](runs/layout.png)
 
-The picture is the settle stage's database of the whole run of commit `29d73f6` (Back end to GDS, section Whole run
-of 29d73f6), which the final stage writes out with only the supply connections of the added cells: eight SRAMs in two
+The picture is the settle stage's database of the whole run of commit `103e874` (Back end to GDS, section Whole run
+of 103e874), which the final stage writes out with only the supply connections of the added cells: eight SRAMs in two
 rows along the long edges, the logic band between them, and the signal wires over it. `flow/image.tcl` draws it.
 
 ## Status
 
-The design is **not signed off**. The closing run is the whole run of `29d73f6`: `make signoff THREADS=8 RECORD=1`
-from a clean checkout of that commit with an empty build folder, every stage through the GDS, the hand-off views, the
-own checks and the full sign-off in both modes at the three corners, which wrote `runs/signoff.csv`. No stage was
-copied from another build.
+The design is **signed off** at commit `103e874`. The closing run is the whole run of that commit: `make signoff
+THREADS=8 RECORD=1` from a clean checkout with an empty build folder, every stage through the GDS, the hand-off views,
+the own checks and the full sign-off in both modes at the three corners, which wrote `runs/signoff.csv`. No stage was
+copied from another build. Its sign-off verdict is SIGNOFF PASS: 29 checks pass, none fails and none is pending.
+`frozen`, `rebuilt` and `levels` do not apply to this configuration, `record` only writes the figures, and `lock`
+found no locked limits beside the clean checkout (`signoff lock` beside them gives LOCK PASS). `--release` on the same
+build also gave SIGNOFF PASS. Every own check passes. Release 1.1 is that commit (below).
 
-Its sign-off verdict is SIGNOFF FAIL: 28 checks pass, `rtl` among them, and `slack` fails on three endpoints, by up
-to 17 ps of setup at the slow corner, on the reset path into copies of the power detector's `read_select`. The settle
-stage, a third ECO round that sizes cells only, took that path from -0.003 to +0.054 ns on the eco database of
-`67e93fe`, but in this run it lost 172 ps when its nets were rerouted (Back end to GDS, section Whole run of 29d73f6).
-Every own check passes, the clock report too: the eco stage now copies the driver of a clock net that antenna diodes
-take past the fanout limit. No release was made from this run; `signoff/pending` lists the setup miss as a design item.
-
-The flow has changed since (Back end to GDS, section Slews before routing). Commit `d41060d` holds data slews to
-1.0 ns until global routing; the path into `read_select`, which had +0.50 ns by the estimates after the clock tree
-in `29d73f6`, had +1.94 ns by those after global routing. Its whole run stopped in the eco stage (EST-0104), which `ecc151f` mends by ordering the clock skew
-repair's edits. The eco and settle stages of `ecc151f`, run on the build of `d41060d` resumed from the eco stage,
-ended at -0.082 ns of setup in the flow's final report, on four other endpoints in the noise estimator and the search
-controller. That build is not a whole run, and no whole run of `ecc151f` has been made, so the table below keeps the
-figures of `29d73f6`.
+Each ECO round now reads the extraction again after its repair and sizes cells on that view (Back end to GDS, section
+Extracted parasitics after repair). That took the last setup miss, -0.082 ns on the build of `d41060d` resumed with
+the ECO stages of `ecc151f`, to +0.137 ns in this run.
 
 The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `29d73f6`: sign-off bench `test=workload` on the RTL and the final netlist |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `103e874`: sign-off bench `test=workload` on the RTL and the final netlist |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
 | Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and the own check `make netlist-latency` |
 | Bench | every run passes against the model | 15 of 15 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists (22 items) | same run |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | same run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (100%, and 100% in control logic) | same run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (30 of 30, and 20 of 20 in control logic) | same run |
 | Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 73,559 cells without synthesis buffers (73,508 logic cells at sign-off), 11,107 registers | same run (synthesis as in `67e93fe`); specification section RTL freeze |
 | Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze); starting utilization 53% | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 52.9% | same run; sign-off `goals` and the floorplan check |
-| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | **setup -0.017 ns (func, slow), three endpoints**; hold +0.069 ns (func and shift, fast); shift setup +13.26 ns at slow; every other mode and corner passes; the flow's final report gave -0.017 and +0.069 ns | same run |
-| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.110 ns (core clock port registers, func) and 0.162 ns (every register, shift mode), 68.9 mW on the workload, IR drop 0.11% | same run |
+| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.137 ns (func, slow, `ingress/write_select[4]` copy 1 to `search_ctrl/offset_lost[4]`); hold +0.071 ns (func and shift, fast); shift setup +14.14 ns at slow; output hold +0.521 ns at slow; the flow's final report gave +0.137 and +0.071 ns | same run |
+| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.101 ns (core clock port registers, func) and 0.177 ns (every register, shift mode), 68.9 mW on the workload, IR drop 0.11% | same run |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same run |
-| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | passes all 7 items: every register pairs; 5 of 36,935 compare points rest on 20,000 random cycles rather than a proof (sign-off's note), and the random runs agree | same run |
+| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | passes all 7 items: 11,532 of 11,540 registers' next states proved; 8 of 36,935 compare points (`rotator.first_ii` bits among them) rest on 20,000 random cycles rather than a proof (sign-off's note), and 64 random runs agree | same run |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same run |
-| DRC | no marker | `drc` passes: the front, back and wells decks, no marker; the kit's extra rules left out (see below) | same run |
+| DRC | no marker | `drc` passes: 590 rules of the front, back and wells decks, no marker; the kit's extra rules left out (see below) | same run |
 | Scan | 8 chains, each in one domain | 8 chains, 11,470 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
 | Four-state reset simulation | no control output unknown after each reset | passes | own checks of the same run, `make four-state` |
 | Register fanout after routing | at most 24 loads | 24 at most; 11,470 register and 512 SRAM outputs checked | own checks of the same run, `make fanout-report` |
-| Clock tree fanout in the own clock report | at most 8 pins a net, antenna diodes counted | 8 at most; the first ECO round copied the driver of `clknet_5_18_1_clk_regs`, which drove 5 loads and 4 diodes | own checks of the same run, `make clock-report` |
-| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.099 ns at slow (core clock), 0.081 ns (AXI clock) | own checks of the same run, `make clock-report` |
-| Register skew, core and AXI clocks, at slow | at most 0.367 ns (5% of 7.35 ns) | core clock 0.306 ns (2.419 to 2.725 ns), AXI clock 0.131 ns | own checks of the same run, `make clock-report` |
-| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.610 to 0.757 ns | own checks of the same run, `make clock-report` |
-| Sign-off verdict | SIGNOFF PASS | `--record` in the whole run: SIGNOFF FAIL, 28 passed, `slack` failed | same run; `build/signoff-full` |
-| Repeatable stages | the same database at a pinned thread count | the whole runs of `29d73f6` and `67e93fe` gave the same cells, nets and DEF at every stage through detailed routing, and the same bytes but for the global routing database; a trial build of `67e93fe` at 8 threads gave the same floorplan, scan, power grid, placement and cloning databases as its whole run, byte for byte; three clean builds at 8 threads (`69549be` twice, `3510634` once) gave the same cells, nets and DEF at every stage through routing | `make compare-builds`, Back end to GDS, sections The FI transform's delay lines, Whole run of 72c0d18 and Whole run of 3c03f8b |
+| Clock tree fanout in the own clock report | at most 8 pins a net, antenna diodes counted | 8 at most (4,144 core clock buffers and 180 clock gates) | own checks of the same run, `make clock-report` |
+| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.103 ns at slow (core clock), 0.088 ns (AXI clock) | own checks of the same run, `make clock-report` |
+| Register skew, core and AXI clocks, at slow | at most 0.367 ns (5% of 7.35 ns) | core clock 0.281 ns (2.430 to 2.711 ns), AXI clock 0.144 ns | own checks of the same run, `make clock-report` |
+| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.616 to 0.738 ns | own checks of the same run, `make clock-report` |
+| Sign-off verdict | SIGNOFF PASS | `--record` in the whole run: SIGNOFF PASS, 29 passed; `--release` on the same build: SIGNOFF PASS, 30 passed (`record` compares the 21 recorded figures) | same run; `build/signoff-full`, `build/signoff-release` |
+| Repeatable stages | the same database at a pinned thread count | the whole run of `103e874` gave the ECO figures of the whole run of `8d16e96`, whose flow files are the same, at every round; the whole runs of `29d73f6` and `67e93fe` gave the same cells, nets and DEF at every stage through detailed routing; three clean builds at 8 threads (`69549be` twice, `3510634` once) gave the same cells, nets and DEF at every stage through routing | Back end to GDS, sections Whole run of 103e874, The FI transform's delay lines, Whole run of 72c0d18 and Whole run of 3c03f8b |
+
+## Release 1.1
+
+Release 1.1 is commit `103e874`, and the whole run of that commit is its record (Back end to GDS, section Whole run of
+103e874). The repository names each release by its commit hash and carries no tag. `make signoff` from a clean
+checkout of `103e874` builds the release's databases; the commits after it change records only.
+
+| item | result |
+|---|---|
+| sign-off, `--record` | SIGNOFF PASS: 29 passed, none pending |
+| sign-off, `--release` on the same build | SIGNOFF PASS: 30 passed, `record` among them (21 of 21 figures equal to `runs/signoff.csv`); `lock`, `frozen`, `rebuilt` and `levels` do not apply |
+| own checks | all pass: scan shift, four-state reset, netlist latency, register fanout and the clock report, and each one's planted fault is rejected |
+| hand-off views | `final/meghna_sfd.gds`, `views/meghna_sfd.lef` (with antenna areas), `views/meghna_sfd_slow.lib` and `views/meghna_sfd_fast.lib` (one corner a session), `views/meghna_sfd.v`, SPEF for each corner, the SDC; latency and fanout report (`runs/latency-fanout.rst`) |
+| views read back | `make read-views` on the same build: every port has its pin and, unless held, tied or unread, its arcs, at both corners; the models are optimistic by up to 0.44 ns in setup and 1.54 ns in output hold at slow (`runs/views.rst`) |
+| integration notes | `doc/integration.rst`, with the generated pin table `doc/pins.rst` |
 
 ## Release 1.0
 
 Release 1.0 is commit `ae4debd`, the record of the whole run of `72c0d18`, made before the eco stage repaired the
-clock tree (Back end to GDS, section Whole run of 72c0d18). The repository names each release by its commit hash: the
-tag `v1.0` was made on that commit but did not reach the repository, so a checkout has no tag. Its figures are that
-run's, and `make signoff` from a clean checkout of it builds the same databases, since its flow files are those of
-`72c0d18`.
-
-| item | result |
-|---|---|
-| sign-off, `--record` | SIGNOFF OPEN: 29 passed, `rtl` pending as a tool problem |
-| sign-off, `--release` | SIGNOFF FAIL: 30 passed, failed `rtl` (a release admits no pending row) |
-| own checks | all pass but the clock report (register skew 0.673 ns; bank 0's SRAM clock lead 0.499 ns) |
-| hand-off views | `final/meghna_sfd.gds`, `views/meghna_sfd.lef` (with antenna areas), `views/meghna_sfd_slow.lib` and `views/meghna_sfd_fast.lib` (one corner a session), `views/meghna_sfd.v`, SPEF for each corner, the SDC; latency and fanout report (`runs/latency-fanout.rst`) |
-| views read back | `make read-views`: every port has its pin and, unless held, tied or unread, its arcs, at both corners; the models are optimistic by up to 0.45 ns in setup and 1.64 ns in output hold at slow (`runs/views.rst`) |
-| integration notes | `doc/integration.rst`, with the generated pin table `doc/pins.rst` |
-
-Release 1.0 is therefore **not signed off**. No release 1.1 has been made: the whole runs of `67e93fe` and `29d73f6`
-did not give SIGNOFF PASS, so `--release` was not run on them. What stays open is listed below.
+clock tree (Back end to GDS, section Whole run of 72c0d18). The tag `v1.0` was made on that commit but did not reach
+the repository. Release 1.0 is **not signed off**: its `--record` verdict was SIGNOFF OPEN (29 passed, `rtl` pending
+as a tool problem), its `--release` verdict SIGNOFF FAIL on `rtl`, and its clock report failed (register skew
+0.673 ns; bank 0's SRAM clock lead 0.499 ns). Release 1.1 replaces it.
 
 ## What is open
 
-- Setup at slow misses. In the whole run of `29d73f6` it missed by up to 17 ps on three endpoints, on the reset path
-  from the core reset's synchronizer into copies of `power_det/read_select`, through small gates that drove 0.12 to
-  0.14 pF at slews up to 1.7 ns. Holding data slews to 1.0 ns before routing (`d41060d`) removed that cause. The
-  ECO rounds still judge the nets that they change from placement estimates, and the next extraction read 0.15 to
-  0.21 ns worse in the eco and settle stages of `ecc151f` on the build of `d41060d`, which ended at -0.082 ns on
-  `noise_est/job_estimate_valid` and three other endpoints (Back end to GDS, sections Whole run of 29d73f6 and Slews
-  before routing). The next step is in the ECO rounds: judge the changed nets from their routes. `signoff/pending`
-  lists the miss as a design item.
-- The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.64 ns at slow
-  on `rpt_valid`), because each output arc has one delay table; the integration notes give the margins to add.
+No check of sign-off or of the own checks is open. These limits of the design, its flow and its records stand:
+
+- The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.54 ns at slow
+  on `s_axil_rdata[19]`), because each output arc has one delay table; the integration notes give the margins to add.
 - The kit's extra DRC decks are not run on this design. Decks 0 (179 rules) and 4 (latch-up) run flat on one thread
   and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`, so the sign-off configuration leaves
   the kit's extra rules out, as sign-off does at a release over 10,000 cells. Extra decks 1, 2, 3 and 5 ran in the
   whole run of `639f4f1` and had no marker.
 - The design is about twice the 33,000 cells of the requirements: 73,559 cells at 9 lanes (the search controller alone
   15,527), 11% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar (`make cells` on
-  commit `67e93fe`). Its starting utilization in the frozen core is 52.9%, against the planned 53%.
+  commit `67e93fe`; 73,508 logic cells at sign-off). Its starting utilization in the frozen core is 52.9%, against the
+  planned 53%.
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre, so a carrier between
   two bins can be decoded wrongly (specification, section Format indicator).
+- `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
+  random runs agree.
+- The ECO rounds' second reading of the extraction keeps the old wire of some nets that repair changed. The filter
+  in `flow/eco.tcl` (`read_unchanged_parasitics`) removes every backslash from the SPEF's names before it looks them
+  up among the changed nets, but the database keeps the backslash before a bracket (`broadcast_word\[58\]`), so a
+  changed net with a bracket in its name is read again from its old extraction. In this run that was at least 163
+  nets in round 1 (115 of them clock nets that the skew repair changed) and 58 in round 2, each named by an STA-1651
+  warning. Those rounds' sizing passes therefore judged such nets by their old wires; every round's fresh extraction,
+  the final report and sign-off read the routed wires, so the figures above stand. The fix, names compared without
+  backslashes on both sides, is not in the flow of this release, so that a clean checkout rebuilds the run's results;
+  no run of it has been made (Back end to GDS, section Whole run of 103e874).
 
 ## Using the repository
 
@@ -186,7 +187,6 @@ The final stage reports timing from the same scaled extraction.
 - `doc/integration.rst`: how you place the block in a chip: outline, pins (`doc/pins.rst`), supply, layers, clocks,
   resets, port budgets, timing models, scan, antennas and fill.
 - `runs/`: the table of runs and a record of each run that decided something, with the latency and fanout report of
-  the whole run of `3c03f8b` (`runs/latency-fanout.rst`) and the readings of its hand-off views (`runs/views.rst`);
-  the whole runs of `057e810`, `67e93fe` and `29d73f6` gave the same detection latency (41 cycles) and largest
-  register fanout (24), and their views were not read back.
-- `signoff/pending`: each sign-off check that fails, with its figure and reason.
+  the whole run of `103e874` (`runs/latency-fanout.rst`) and the readings of the hand-off views of the whole runs of
+  `dcd2e24`, `3c03f8b` and `103e874` (`runs/views.rst`).
+- `signoff/pending`: each sign-off check that fails, with its figure and reason; empty at release 1.1.
