@@ -115,14 +115,15 @@ proc read_unchanged_parasitics {spef signatures_before} {
     set changed [dict create]
     dict for {name pins} [net_signatures] {
         if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
-            dict set changed $name 1
+            dict set changed [string map {\\ {}} $name] 1
         }
     }
     set outputs [dict create]
     foreach corner {slow fast} {
         dict set outputs $corner [open $build_dir/eco/unchanged.$eco_round.$corner.spef w]
     }
-    # SPEF names escape brackets and dollar signs; the database's do not
+    # Names are compared without backslashes: SPEF escapes brackets, dollar signs, dots and slashes, and the
+    # database escapes brackets only (broadcast_word\[58\])
     set input [open $spef.spef]
     set section header
     set skipped [dict create]
