@@ -247,3 +247,13 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 65.8% with macros, 57.1% without
+   * - `Whole run of 103e874 <backend.rst>`_, ECO name lookup
+     - ``103e874`` with the changed nets' names compared without backslashes, on a copy of that run's build through
+       detailed routing; not a whole run
+     - GDS
+     - +0.137 (the flow's final report)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - the same databases as the whole run

@@ -58,7 +58,10 @@ The kit's extra DRC decks are left out, as sign-off does at a release over 10,00
 
 Release 1.1 is commit `103e874`, and the whole run of that commit is its record (Back end to GDS, section Whole run of
 103e874). The repository names each release by its commit hash and carries no tag. `make signoff` from a clean
-checkout of `103e874` builds the release's databases; the commits after it change records only.
+checkout of `103e874` builds the release's databases. The commits after it change records, and `beb1136` fixes the ECO
+rounds' second reading of the extraction, where a changed net with a bracket in its name was read again from its old
+wire. Run with that fix on the release's build, the eco, settle and final stages gave the same databases, DEF and
+netlist, byte for byte (Back end to GDS, section Whole run of 103e874). No whole run of a later commit has been made.
 
 | item | result |
 |---|---|
@@ -95,15 +98,6 @@ No check of sign-off or of the own checks is open. These limits of the design, i
   two bins can be decoded wrongly (specification, section Format indicator).
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
   random runs agree.
-- The ECO rounds' second reading of the extraction keeps the old wire of some nets that repair changed. The filter
-  in `flow/eco.tcl` (`read_unchanged_parasitics`) removes every backslash from the SPEF's names before it looks them
-  up among the changed nets, but the database keeps the backslash before a bracket (`broadcast_word\[58\]`), so a
-  changed net with a bracket in its name is read again from its old extraction. In this run that was at least 163
-  nets in round 1 (115 of them clock nets that the skew repair changed) and 58 in round 2, each named by an STA-1651
-  warning. Those rounds' sizing passes therefore judged such nets by their old wires; every round's fresh extraction,
-  the final report and sign-off read the routed wires, so the figures above stand. The fix, names compared without
-  backslashes on both sides, is not in the flow of this release, so that a clean checkout rebuilds the run's results;
-  no run of it has been made (Back end to GDS, section Whole run of 103e874).
 
 ## Using the repository
 
@@ -151,8 +145,8 @@ clock gate does, each leaf before the window gets a delay cell at its input (eac
 its joins), and each SRAM clock is held to its lead over its bank's registers. The round then puts a delay cell before each hold endpoint under its margin, repairs slew,
 capacitance, fanout, setup and hold from the same parasitics. A net that repair touches, even by a move that it
 takes back, is estimated from placement for the rest of the round, so the round then reads the extraction again for
-every net whose pins did not change and sizes cells on that view, for up to three passes, before it reroutes only
-the nets that changed. A second round
+every net whose pins did not change (names compared without their escapes) and sizes cells on that view, for up to
+three passes, before it reroutes only the nets that changed. A second round
 on a fresh extraction repairs the data paths again unless the first already left +0.04 ns of setup and hold; it
 reports the clock tree but leaves it as it is. Each round ends by copying the driver of any clock tree net that
 antenna diodes took past the fanout limit of 8, since the Liberty counts a diode's pin as one load: the copy, beside
