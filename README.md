@@ -98,6 +98,8 @@ No check of sign-off or of the own checks is open. These limits of the design, i
   two bins can be decoded wrongly (specification, section Format indicator).
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
   random runs agree.
+- No whole run of a commit after `103e874` has been made. The ECO fix of `beb1136` ran from the eco stage on a copy of
+  the release's build, not from a clean checkout.
 
 ## Using the repository
 
