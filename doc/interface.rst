@@ -171,7 +171,7 @@ the SRAM pins; for a loss report it is the counter's value in the cycle in which
    * - 54
      - hit
    * - 53
-     - lock lost (the miss count reached MISS_LIMIT)
+     - lock lost (this miss ended the lock)
    * - 52:29
      - position: q on a hit, the expected position e before the update on a miss
    * - 28:25
@@ -315,7 +315,8 @@ The slave serves one transaction at a time. It is idle when no handshake and no 
      - ``bvalid`` high with ``bresp`` until ``bready``
      - ``rvalid`` high with ``rdata`` until ``rready``
 
-A write and a read offered together are served write first. The readies never depend combinationally on the valids.
+A write is offered when ``awvalid`` and ``wvalid`` are both high, so either one alone does not hold back a read. A write
+and a read offered together are served write first. The readies never depend combinationally on the valids.
 ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2).
 
 Where requests meet
@@ -336,7 +337,9 @@ Where requests meet
    * - an AXI read of a status register, and a core update of it at the same edge
      - the read returns the value before the update
    * - an AXI access to a core-domain register while the core is in reset
-     - SLVERR, with ``rdata`` 0; a write changes nothing. The state of the core is taken in cycle k+1
+     - SLVERR, with ``rdata`` 0; a write changes nothing. The state of the core is taken in the second ``clk`` cycle of
+       AXI cycle k+1, which ends at the edge that loads ``rdata``, for this outcome and for the ``core_reset`` bit of
+       STATUS alike
    * - a block report and an FI or loss report generated in one cycle
      - the block report is presented first; the other waits
    * - a job start and a loss report in one cycle

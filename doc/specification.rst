@@ -66,7 +66,7 @@ the two clocks, so the macro's own timing covers it.
 
 Core logic reads every configuration field through one register of the core domain, so that the long wires from the
 AXI slave at the west end get a cycle of their own. The carrier enables in that register are also forced low while the
-AXI domain is in reset. A core cycle therefore sees a configuration change from the second ``clk`` edge after the
+AXI domain is in reset. A core cycle therefore sees a configuration change from the first ``clk`` edge after the
 ``axi_clk`` edge that wrote it.
 
 Clock cycles are numbered. Cycle n of a domain is the interval that starts at its rising edge n. A register written "at the
@@ -239,8 +239,9 @@ the word's write request is issued in cycle t+2. A carrier's word count W counts
 cycles. A symbol that does not complete a word is held in the carrier's partial word. Disabling a carrier clears its partial
 word, word count and symbol count.
 
-``sym_ready`` is high in every cycle in which the core is out of reset. The channelizer delivers at most one symbol in 4
-cycles to each carrier, averaged over any 64 cycles (34 Msym/s on one carrier); the history rules below rely on this.
+``sym_ready`` is high in every cycle in which the core is out of reset. Symbols of different carriers may arrive in
+consecutive cycles, up to one a cycle in aggregate. The channelizer delivers at most one symbol in 4 cycles to each
+carrier, averaged over any 64 cycles (34 Msym/s on one carrier); the history rules below rely on this.
 
 Jobs and schedule
 -----------------
@@ -283,8 +284,8 @@ that stand at the start of the cycle. Their effects take hold at the end of the 
 2. **Job start**, when the read stream is idle, at least one credit is free, the job's carrier is enabled and no rule 1
    applies to the job:
 
-   a. the tracking block of the lowest-numbered locked carrier whose tracking block is complete, if at least 72 cycles
-      have passed since the last block start;
+   a. the tracking block of the lowest-numbered locked carrier whose tracking block is complete and has not lost its
+      data, if at least 72 cycles have passed since the last block start;
    b. otherwise the pending FI job, if it is complete and the FI unit is idle;
    c. otherwise, if at least 72 cycles have passed since the last block start, the acquisition block of the first
       enabled carrier in ACQUIRE, in round-robin order from the carrier after the one that last started an acquisition
@@ -296,7 +297,8 @@ that stand at the start of the cycle. Their effects take hold at the end of the 
 3. **Loss report**, when no job starts in the cycle and a credit is free: the first nonzero lost-job count, in the order
    carrier 0 tracking, carrier 0 FI, carrier 1 tracking and so on, is sent as a loss report, which takes one credit and
    clears the count. Counts saturate at 255; a loss in the cycle in which its count is reported starts the count
-   again at 1.
+   again at 1. Rule 3 does not depend on the enable, so a count is still reported in the first cycle in which its
+   carrier is disabled, and the disable clears the counts at the end of that cycle.
 
 The round-robin pointer starts at carrier 0. After reset or enable, ``acq`` is 0.
 
@@ -343,6 +345,11 @@ Each carrier has an SOSF index r (0 to 255, the register SOSF_INDEX). Bit n (0 t
 
 where parity(r AND m) is the Walsh-Hadamard function in natural (Sylvester) order and scr is the fixed scrambling code:
 scr[n] = 1 for n < 9 and scr[n] = scr[n-9] XOR scr[n-5] for n >= 9. A reference bit of 1 negates the symbol.
+
+This reference, with its padding of bits 256 to 269 and its scrambling code, is the project's own. It is not the SOSF of
+ETSI EN 302 307-2, Digital Video Broadcasting (DVB); Second generation framing structure, channel coding and modulation
+systems for Broadcasting, Interactive Services, News Gathering and other broadband satellite applications; Part 2:
+DVB-S2 Extensions (DVB-S2X), Annex E.
 
 A block samples its carrier's SOSF index in the cycle in which it starts.
 
@@ -431,9 +438,10 @@ Block decision
 ~~~~~~~~~~~~~~
 
 The *decision cycle* of a block is ``stamp + 39``. Its effects (tracker, noise estimate, FI job, credit return, report)
-take hold at the end of that cycle. A block's result applies only if its carrier is enabled in the decision cycle and is
-still in the state for which the block was started (ACQUIRE for an acquisition block, locked for a tracking block);
-otherwise the block is discarded, sends no report and returns its credit.
+take hold at the end of that cycle. A block's result applies only if its carrier is enabled in the decision cycle and
+is then in the state for which the block was started (ACQUIRE for an acquisition block, locked for a tracking block),
+whatever its state between the start and the decision cycle; otherwise the block is discarded, sends no report and
+returns its credit.
 
 .. list-table::
    :header-rows: 1
@@ -467,11 +475,12 @@ Tracker
 -------
 
 Each carrier is in ACQUIRE or LOCKED. Detection at q in ACQUIRE sets LOCKED, ``e = q + SF_LENGTH`` and the miss count to 0.
-A miss (a tracking block with no hit, or one that lost its data) adds SF_LENGTH to e and 1 to the miss count. When the
-miss count reaches MISS_LIMIT the carrier returns to ACQUIRE, its acquisition pointer becomes the missed tracking block's
-p + N, and the TRACK report carries the lock-lost flag. SF_LENGTH and MISS_LIMIT are those that stand in the decision cycle
-(or, for a lost block, the cycle of the loss). A MISS_LIMIT of 0 acts as 1. The miss count is 3 bits, saturates at 7,
-and keeps its value after the lock is lost until the next detection.
+A miss (a tracking block with no hit, or one that lost its data) adds SF_LENGTH to e and 1 to the miss count. When a
+miss leaves the miss count at or above MISS_LIMIT the carrier returns to ACQUIRE, its acquisition pointer becomes the
+missed tracking block's p + N, and the TRACK report carries the lock-lost flag. SF_LENGTH and MISS_LIMIT are those that
+stand in the decision cycle (or, for a lost block, the cycle of the loss). A MISS_LIMIT of 0 acts as 1. The miss count
+is 3 bits, saturates at 7, and keeps its value after the lock is lost until the next detection. A lost tracking block
+sends no TRACK report, so a lock that it ends carries no lock-lost flag and shows in the LOCKED and TRACK(c) registers.
 
 Disabling a carrier returns every register of that carrier to its reset value: ACQUIRE, no valid noise estimate, an
 estimate of 0, e = 0, no misses, no lost-job counts and no pending FI job. The SRAM contents are kept but unused.
@@ -487,6 +496,9 @@ and is repeated on 14 consecutive symbols: symbol n = 14j + t (t = 0 to 13) of t
 the fixed FI code ``fscr[n]``: fscr[n] = 1 for n < 11 and fscr[n] = fscr[n-11] XOR fscr[n-9] for n >= 11. A 1 negates
 the symbol. Symbols 448 and 449 carry no chip. Consecutive repetitions keep each chip sum coherent at every frequency bin,
 since the carrier turns by at most 0.05 of a cycle over 14 symbols at bin 2.
+
+This coding and its scrambling code are the project's own. The field is not the super-frame format indicator of
+ETSI EN 302 307-2 (DVB-S2X), Annex E.
 
 Despreading
 ~~~~~~~~~~~
@@ -511,8 +523,9 @@ Transform and decision
 ``H[r] = sum over j of (parity(r AND j) ? -D[j] : D[j])`` for r = 0 to 31, 23 bits signed. The decoded row is the r with
 the largest |H[r]| (ties to the lower r), the sign bit is 1 when that H[r] is negative, and the magnitude is |H[r]|. The
 FI report is generated in cycle ``stamp + 159`` of the FI job, whose stamp is taken at its last read like a block's.
-The FI unit is busy from the start of an FI job until the cycle in which its report is generated, and an FI job can
-start only while the FI unit is idle.
+The FI unit is busy from the start of an FI job up to and including the cycle in which its report is generated, and an
+FI job can start only while the FI unit is idle, so a waiting FI job can start in the cycle after that one at the
+earliest.
 
 The FI decision needs the carrier within about a quarter of a bin of its bin's centre frequency, because no correction is
 made for the remaining offset across the 720 symbols from the SOSF to the end of the field. In the model at the test

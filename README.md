@@ -96,6 +96,8 @@ No check of sign-off or of the own checks is open. These limits of the design, i
   planned 53%.
 - The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre, so a carrier between
   two bins can be decoded wrongly (specification, section Format indicator).
+- The SOSF and the FI field are sequences of the project's own, not those of ETSI EN 302 307-2 (DVB-S2X), Annex E
+  (specification, sections Reference sequence and Coding).
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
   random runs agree.
 - No whole run of a commit after `103e874` has been made. The ECO fix of `beb1136` ran from the eco stage on a copy of
