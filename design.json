@@ -46,7 +46,8 @@
       "+test=fi_values",
       "+test=fi_meets_block",
       "+test=registers",
-      "+test=loss_saturation"
+      "+test=loss_saturation",
+      "+test=decisions"
     ]
   },
   "spec": "doc/specification.rst",

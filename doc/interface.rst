@@ -344,11 +344,13 @@ Where requests meet
      - the block report is presented first; the other waits
    * - a job start and a loss report in one cycle
      - the job takes the credit; the loss report waits
-   * - a new FI job while another is pending and not started
-     - the new job replaces the pending one, which counts as lost
+   * - a new FI job of a carrier whose own FI job is pending and not started
+     - the new job replaces the pending one, which counts as lost; the pending FI jobs of other carriers are kept
    * - a symbol in the core's first cycle out of reset
      - accepted (``sym_ready`` is high)
    * - an AXI request in the first AXI cycle out of reset
      - seen at the end of that cycle and served as in cycle k above
    * - disabling a carrier while its job runs
-     - the job completes; its result is discarded at its decision cycle and its credit returns
+     - the job completes; its result is discarded at its decision cycle (``stamp + 39`` for a block, ``stamp + 159``,
+       the cycle in which its report is generated, for an FI job) and its credit returns, also when the carrier is
+       enabled again before that cycle

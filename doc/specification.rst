@@ -279,14 +279,14 @@ that stand at the start of the cycle. Their effects take hold at the end of the 
      jumped. The carrier can't start a block in this cycle.
    - a locked carrier whose tracking block has lost its data counts a miss of its tracker (see `Tracker`_) and one
      lost tracking job.
-   - a pending FI job whose data is lost is dropped and counts one lost FI job of its carrier.
+   - a carrier's pending FI job whose data is lost is dropped and counts one lost FI job of the carrier.
 
 2. **Job start**, when the read stream is idle, at least one credit is free, the job's carrier is enabled and no rule 1
    applies to the job:
 
    a. the tracking block of the lowest-numbered locked carrier whose tracking block is complete and has not lost its
       data, if at least 72 cycles have passed since the last block start;
-   b. otherwise the pending FI job, if it is complete and the FI unit is idle;
+   b. otherwise, if the FI unit is idle, the pending FI job of the lowest-numbered carrier whose FI job is complete;
    c. otherwise, if at least 72 cycles have passed since the last block start, the acquisition block of the first
       enabled carrier in ACQUIRE, in round-robin order from the carrier after the one that last started an acquisition
       block, whose block is complete. Its ``acq`` advances by N. A carrier whose block is not complete yields its turn in
@@ -438,10 +438,11 @@ Block decision
 ~~~~~~~~~~~~~~
 
 The *decision cycle* of a block is ``stamp + 39``. Its effects (tracker, noise estimate, FI job, credit return, report)
-take hold at the end of that cycle. A block's result applies only if its carrier is enabled in the decision cycle and
-is then in the state for which the block was started (ACQUIRE for an acquisition block, locked for a tracking block),
-whatever its state between the start and the decision cycle; otherwise the block is discarded, sends no report and
-returns its credit.
+take hold at the end of that cycle. A block's result applies only if its carrier is enabled in every cycle from the
+block's start to its decision cycle, and is in the decision cycle in the state for which the block was started (ACQUIRE
+for an acquisition block, locked for a tracking block), whatever its state between the start and the decision cycle.
+Otherwise the block is discarded: it sends no report, changes no tracker, noise estimate, block offset or FI job, and
+returns its credit. A carrier that is disabled and enabled again while its block runs so gets no result from it.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +484,9 @@ is 3 bits, saturates at 7, and keeps its value after the lock is lost until the 
 sends no TRACK report, so a lock that it ends carries no lock-lost flag and shows in the LOCKED and TRACK(c) registers.
 
 Disabling a carrier returns every register of that carrier to its reset value: ACQUIRE, no valid noise estimate, an
-estimate of 0, e = 0, no misses, no lost-job counts and no pending FI job. The SRAM contents are kept but unused.
+estimate of 0, e = 0, no misses, no lost-job counts and no pending FI job. The jobs of the carrier that have started
+complete, and their results are discarded (`Block decision`_, `Transform and decision`_). The SRAM contents are kept but
+unused.
 
 Format indicator
 ----------------
@@ -523,16 +526,20 @@ Transform and decision
 ``H[r] = sum over j of (parity(r AND j) ? -D[j] : D[j])`` for r = 0 to 31, 23 bits signed. The decoded row is the r with
 the largest |H[r]| (ties to the lower r), the sign bit is 1 when that H[r] is negative, and the magnitude is |H[r]|. The
 FI report is generated in cycle ``stamp + 159`` of the FI job, whose stamp is taken at its last read like a block's.
-The FI unit is busy from the start of an FI job up to and including the cycle in which its report is generated, and an
-FI job can start only while the FI unit is idle, so a waiting FI job can start in the cycle after that one at the
-earliest.
+That cycle is the FI job's *decision cycle*. The report is sent only if the job's carrier is enabled in every cycle
+from the job's start to its decision cycle; otherwise the result is discarded and the credit returns. The FI unit is
+busy from the start of an FI job up to and including its decision cycle, and an FI job can start only while the FI unit
+is idle, so a waiting FI job can start in the cycle after that one at the earliest.
 
 The FI decision needs the carrier within about a quarter of a bin of its bin's centre frequency, because no correction is
 made for the remaining offset across the 720 symbols from the SOSF to the end of the field. In the model at the test
 noise level, 13 of 640 values fail at 0.25 of a bin and most fail beyond 0.3.
 
-There is at most one pending FI job. A new one replaces a pending job that has not started; the replaced job counts as a
-lost FI job of its carrier.
+Each carrier keeps at most one pending FI job, from the decision that creates it until it starts, loses its data or its
+carrier is disabled, so a hit on one carrier never removes another carrier's FI job. A new FI job of a carrier replaces
+that carrier's own pending job if it has not started, and the replaced job counts as a lost FI job. This happens only
+when the carrier's next hit is decided before its pending job starts, that is with superframes shorter than the FI
+field's end (720 symbols) plus the job's wait for the FI unit.
 
 Reports and credits
 -------------------

@@ -94,6 +94,13 @@ Runs
      - one carrier that locks on 39 SOSFs with the receiver stalled and loses every tracking block, so that its
        lost-job count is reported at 255 after exactly 256 losses, and one lock-ending tracking miss on a block that
        started within a few words of losing its data
+   * - ``test=decisions``
+     - three phases on carriers of their own. One carrier's DETECT is decided in the start cycle of its next
+       acquisition block, and each of its tracking blocks must hit with deviation 0 at e. Two carriers at 34 Msym/s
+       each receive their SOSFs together, and each hit of each must give one FI report of the value sent. Carrier 6
+       is disabled and enabled again while an acquisition block with a valid estimate runs, and carrier 1 while its
+       FI job runs, with no symbol after either re-enable: neither may send a report, and LOCKED, NOISE(6) and
+       TRACK(6) read back 0
 
 ``block_cycles`` is measured from the BLOCKS register, read twice in the steady state of the workload run.
 ``detect_latency_cycles`` is the cycle in which a block report leaves minus its stamp, taken over block reports during

@@ -145,6 +145,7 @@ class Job:
     stamp: int = 0
     stamp_cycle: int = 0
     decision: int = 0
+    restarted: bool = False
 
 
 @dataclass
@@ -231,7 +232,7 @@ class SfdModel:
         self.block_flight = {}
         self.fi_flight = None
         self.fi_busy = False
-        self.pending_fi = None
+        self.pending_fi = [None] * CARRIERS
         self.credits = CREDITS
         self.last_block_start = None
         self.round_robin = 0
@@ -326,7 +327,7 @@ class SfdModel:
         c = job.carrier
         carrier = self.carriers[c]
         enabled = (configuration.enable >> c) & 1
-        if not enabled or carrier.locked != (job.kind == "track"):
+        if not enabled or job.restarted or carrier.locked != (job.kind == "track"):
             return "discarded", None, None, None
         symbols = np.array(job.words, dtype=np.int64).reshape(-1, 2)[job.position & 3:]
         coherent_real, coherent_imaginary, power = arithmetic.block_correlation(symbols, job.sosf_index, self.lanes)
@@ -375,7 +376,7 @@ class SfdModel:
         return ("hit", lane, bin_index), Report(data, REPORT_TRACK, c, t, job.stamp_cycle), pending, lock
 
     def _decide_fi(self, job, configuration, t):
-        if not (configuration.enable >> job.carrier) & 1:
+        if not (configuration.enable >> job.carrier) & 1 or job.restarted:
             return None, None
         symbols = np.array(job.words, dtype=np.int64).reshape(-1, 2)
         offset = (job.position + 270) & 3
@@ -554,11 +555,11 @@ class SfdModel:
                     position = (carrier.expected - lanes // 2) & MASK24
                     if signed_difference(carrier.words, position >> 2, 22) > limit:
                         tracking_lost.append(c)
-            pending = self.pending_fi
-            fi_lost = False
-            if pending is not None and (enable >> pending.carrier) & 1:
-                first = word_of(pending.position + 270)
-                fi_lost = signed_difference(carriers[pending.carrier].words, first, 22) > limit
+            fi_lost = [False] * CARRIERS
+            for c, pending in enumerate(self.pending_fi):
+                if pending is not None and (enable >> c) & 1:
+                    first = word_of(pending.position + 270)
+                    fi_lost[c] = signed_difference(carriers[c].words, first, 22) > limit
 
             # Choose a job to start (rule 2)
             started = None
@@ -574,13 +575,16 @@ class SfdModel:
                         if signed_difference(word_of(position + self.block_span), carrier.words, 22) < 0:
                             started = self._block_job("track", c, position, t, configuration)
                             break
-                if started is None and pending is not None and not fi_lost and not self.fi_busy \
-                        and (enable >> pending.carrier) & 1:
-                    last = word_of(pending.position + 719)
-                    if signed_difference(last, carriers[pending.carrier].words, 22) < 0:
-                        started = Job("fi", pending.carrier, pending.position, word_of(pending.position + 270),
-                                      last, t, bin_index=pending.bin_index, coherent_real=pending.coherent_real,
-                                      coherent_imaginary=pending.coherent_imaginary)
+                if started is None and not self.fi_busy:
+                    for c, pending in enumerate(self.pending_fi):
+                        if pending is None or fi_lost[c] or not (enable >> c) & 1:
+                            continue
+                        last = word_of(pending.position + 719)
+                        if signed_difference(last, carriers[c].words, 22) < 0:
+                            started = Job("fi", c, pending.position, word_of(pending.position + 270), last, t,
+                                          bin_index=pending.bin_index, coherent_real=pending.coherent_real,
+                                          coherent_imaginary=pending.coherent_imaginary)
+                            break
                 if started is None and slot_free:
                     for step in range(CARRIERS):
                         c = (self.round_robin + step) % CARRIERS
@@ -648,20 +652,22 @@ class SfdModel:
                         carriers[c].acquire = (carriers[c].acquire + lanes) & MASK24
                         self.round_robin = (c + 1) % CARRIERS
 
-            # Drop, start or replace the pending FI job
-            if pending is not None:
-                if fi_lost:
-                    carriers[pending.carrier].lost_fi = min(carriers[pending.carrier].lost_fi + 1, 255)
-                    losses.append((t, pending.carrier, "fi", pending.position, "dropped"))
-                    self.pending_fi = None
-                elif started is not None and started.kind == "fi":
-                    self.pending_fi = None
+            # Drop, start or replace the pending FI jobs
+            for c, pending in enumerate(self.pending_fi):
+                if pending is None:
+                    continue
+                if fi_lost[c]:
+                    carriers[c].lost_fi = min(carriers[c].lost_fi + 1, 255)
+                    losses.append((t, c, "fi", pending.position, "dropped"))
+                    self.pending_fi[c] = None
+                elif started is not None and started.kind == "fi" and started.carrier == c:
+                    self.pending_fi[c] = None
             if new_fi is not None:
-                replaced = self.pending_fi
+                replaced = self.pending_fi[new_fi.carrier]
                 if replaced is not None:
-                    carriers[replaced.carrier].lost_fi = min(carriers[replaced.carrier].lost_fi + 1, 255)
-                    losses.append((t, replaced.carrier, "fi", replaced.position, "replaced"))
-                self.pending_fi = new_fi
+                    carriers[new_fi.carrier].lost_fi = min(carriers[new_fi.carrier].lost_fi + 1, 255)
+                    losses.append((t, new_fi.carrier, "fi", replaced.position, "replaced"))
+                self.pending_fi[new_fi.carrier] = new_fi
             if fi_done:
                 self.fi_busy = False
 
@@ -698,13 +704,16 @@ class SfdModel:
                     carrier.partial = []
             self.symbol_register = (tag[t], sym_i[t], sym_q[t]) if valid[t] else None
 
-            # Clear disabled carriers
+            # Clear disabled carriers, and mark their jobs in flight, whose results are then discarded
             if enable != 0xFF:
+                flight = [self.stream, self.fi_flight] + list(self.block_flight.values())
                 for c in range(CARRIERS):
                     if not (enable >> c) & 1:
                         carriers[c].clear()
-                        if self.pending_fi is not None and self.pending_fi.carrier == c:
-                            self.pending_fi = None
+                        self.pending_fi[c] = None
+                        for job in flight:
+                            if job is not None and job.carrier == c:
+                                job.restarted = True
 
         unsent = ([self.presented] if self.presented is not None else []) + [report for queue in self.waiting
                                                                              for report in queue]

@@ -102,6 +102,7 @@ module meghna_sfd #(
     logic             decision_estimate_load;
     logic             decision_estimate_update;
     logic             decision_credit_return;
+    logic             result_restarted;
     logic             block_report_valid;
     logic             block_report_lock_lost;
     logic [23:0]      block_report_position;
@@ -626,6 +627,7 @@ module meghna_sfd #(
         .decision_track_miss    (decision_track_miss),
         .decision_credit_return (decision_credit_return),
         .decision_length        (decision_length),
+        .result_restarted       (result_restarted),
         .fi_result_valid        (fi_result_valid),
         .fi_carrier             (fi_carrier),
         .fi_report_valid        (fi_report_valid),
@@ -697,6 +699,7 @@ module meghna_sfd #(
         .result_position          (result_position),
         .result_tracking          (result_tracking),
         .result_estimate_valid    (result_estimate_valid),
+        .result_restarted         (result_restarted),
         .tracking_lost            (tracking_lost),
         .locked                   (locked),
         .miss_count               (miss_count),

@@ -42,6 +42,7 @@ module sfd_search_ctrl #(
     input  logic             decision_track_miss,
     input  logic             decision_credit_return,
     output logic [23:0]      decision_length,
+    output logic             result_restarted,
 
     input  logic             fi_result_valid,
     input  logic [2:0]       fi_carrier,
@@ -115,16 +116,21 @@ module sfd_search_ctrl #(
     logic [7:0][7:0]  lost_tracking_count;
     logic [7:0][7:0]  lost_fi_count;
 
-    logic             fi_pending;
-    logic [2:0]       fi_pending_carrier;
-    logic [23:0]      fi_pending_position;
-    logic [2:0]       fi_pending_bin;
-    logic [18:0]      fi_pending_reference_re;
-    logic [18:0]      fi_pending_reference_im;
-    logic [23:0]      fi_first_offset;
-    logic [23:0]      fi_last_offset;
-    logic             fi_first_lost;
+    logic [7:0]       fi_pending;
+    logic [7:0][23:0] fi_pending_position;
+    logic [7:0][2:0]  fi_pending_bin;
+    logic [7:0][18:0] fi_pending_reference_re;
+    logic [7:0][18:0] fi_pending_reference_im;
+    logic [7:0][23:0] fi_first_offset;
+    logic [7:0][23:0] fi_last_offset;
+    logic [7:0]       fi_first_lost;
     logic             fi_busy;
+    logic             reading_restarted;
+    logic             deciding_restarted;
+    logic [2:0]       deciding_carrier;
+    logic             fi_restarted;
+    logic [2:0]       fi_running_carrier;
+    logic             last_block_read;
 
     logic [3:0]       credits;
     logic [6:0]       slot_count;
@@ -186,16 +192,31 @@ module sfd_search_ctrl #(
         assign acquire_ready[c] = acquire[c] && block_complete[c];
     end
 
-    // Evaluate the pending FI job, whose offsets are q + 270 - 4W and q + 719 - 4W
-    logic        fi_enabled;
-    logic        fi_complete;
-    logic        fi_lost;
-    logic        fi_ready;
+    // Evaluate each carrier's pending FI job, whose offsets are q + 270 - 4W and q + 719 - 4W
+    logic [7:0] fi_enabled;
+    logic [7:0] fi_lost;
+    logic [7:0] fi_ready;
 
-    assign fi_enabled = fi_pending && carrier_enable[fi_pending_carrier];
-    assign fi_complete = fi_last_offset[23];
-    assign fi_lost = fi_enabled && fi_first_lost;
-    assign fi_ready = fi_enabled && fi_complete && !fi_lost && !fi_busy;
+    for (genvar c = 0; c < 8; c++) begin : fi_state
+        assign fi_enabled[c] = fi_pending[c] && carrier_enable[c];
+        assign fi_lost[c] = fi_enabled[c] && fi_first_lost[c];
+        assign fi_ready[c] = fi_enabled[c] && fi_last_offset[c][23] && !fi_first_lost[c] && !fi_busy;
+    end
+
+    // Choose the FI job of the lowest carrier
+    logic [7:0] fi_choice;
+    logic [2:0] fi_carrier_choice;
+
+    always_comb begin
+        fi_choice = 8'd0;
+        fi_carrier_choice = 3'd0;
+        for (int c = 7; c >= 0; c--) begin
+            if (fi_ready[c]) begin
+                fi_choice = 8'd1 << c;
+                fi_carrier_choice = 3'(c);
+            end
+        end
+    end
 
     // Choose the tracking block of the lowest carrier
     logic [7:0] track_choice;
@@ -248,7 +269,7 @@ module sfd_search_ctrl #(
     assign slot_open = slot_count == SLOT_CYCLES;
     assign can_start = !read_valid && credit_free;
     assign start_track = can_start && slot_open && (|track_ready);
-    assign start_fi = can_start && !start_track && fi_ready;
+    assign start_fi = can_start && !start_track && (|fi_ready);
     assign start_acquire = can_start && !start_track && !start_fi && slot_open && (|acquire_ready);
     assign start_block = start_track || start_acquire;
     assign start_any = start_block || start_fi;
@@ -311,8 +332,8 @@ module sfd_search_ctrl #(
     logic       fi_discard;
     logic [1:0] credit_gain;
 
-    assign fi_report_valid = fi_result_valid && carrier_enable[fi_carrier];
-    assign fi_discard = fi_result_valid && !carrier_enable[fi_carrier];
+    assign fi_report_valid = fi_result_valid && carrier_enable[fi_carrier] && !fi_restarted;
+    assign fi_discard = fi_result_valid && !fi_report_valid;
     assign credit_gain = 2'(report_leave) + 2'(decision_credit_return) + 2'(fi_discard);
 
     always_ff @(posedge clk) begin
@@ -574,7 +595,7 @@ module sfd_search_ctrl #(
         logic [23:0] written_step;
 
         assign decided = result_valid && decision_select[c] && decision_moves && carrier_enable[c]
-                         && (decision_tracking ? locked[c] : !locked[c]);
+                         && !deciding_restarted && (decision_tracking ? locked[c] : !locked[c]);
 
         // Step a lost tracking block by N if it ends the lock, by SF_LENGTH if not
         // Both sums are formed, so the miss limit only selects one. The step by N also advances an
@@ -622,11 +643,13 @@ module sfd_search_ctrl #(
         end
 
         // Hold the acquisition step for one cycle after a start
+        // A decision that rewrites the offset in the start cycle cancels the step, which would land on the new
+        // tracking offset.
         always_ff @(posedge clk) begin
             if (reset) begin
                 advance[c] <= 1'b0;
             end else begin
-                advance[c] <= start_acquire && block_choice[c];
+                advance[c] <= start_acquire && block_choice[c] && !(decided && !cleared);
             end
         end
 
@@ -725,9 +748,14 @@ module sfd_search_ctrl #(
     end
 
     // Count lost jobs
-    logic fi_replaced;
+    // A new FI job replaces a pending one of its own carrier that neither starts nor is lost in the cycle.
+    logic [7:0] fi_create_select;
+    logic [7:0] fi_start_select;
+    logic [7:0] fi_replaced;
 
-    assign fi_replaced = fi_create && fi_enabled && !start_fi && !fi_lost;
+    assign fi_create_select = fi_create ? decision_select : 8'd0;
+    assign fi_start_select = start_fi ? fi_choice : 8'd0;
+    assign fi_replaced = fi_create_select & fi_enabled & ~fi_start_select & ~fi_lost;
 
     // Each count is stepped ahead of the late report and loss decisions, which then only select.
     for (genvar c = 0; c < 8; c++) begin : loss_count_update
@@ -739,7 +767,7 @@ module sfd_search_ctrl #(
 
         assign tracking_cleared = loss_issue && loss_choice[2 * c];
         assign fi_cleared = loss_issue && loss_choice[2 * c + 1];
-        assign fi_loss = (fi_lost || fi_replaced) && fi_pending_carrier == 3'(c);
+        assign fi_loss = fi_lost[c] || fi_replaced[c];
         assign tracking_step = (lost_tracking_count[c] == 8'hFF) ? 8'hFF : lost_tracking_count[c] + 8'd1;
         assign fi_step = (lost_fi_count[c] == 8'hFF) ? 8'hFF : lost_fi_count[c] + 8'd1;
 
@@ -762,59 +790,95 @@ module sfd_search_ctrl #(
         end
     end
 
-    // Keep the pending FI job
-    logic fi_clock;
+    // Keep one pending FI job per carrier
+    // The offsets are reset, although no output uses them without a pending job, so that a four-state simulation
+    // of the netlist carries no unknown into the loss flags.
+    for (genvar c = 0; c < 8; c++) begin : fi_job
+        logic        started;
+        logic        created;
+        logic [23:0] first_kept;
+        logic        descriptor_clock;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            fi_pending <= 1'b0;
-        end else if (fi_create) begin
-            fi_pending <= 1'b1;
-        end else if (start_fi || fi_lost || !carrier_enable[fi_pending_carrier]) begin
-            fi_pending <= 1'b0;
+        assign started = fi_start_select[c];
+        assign created = fi_create_select[c];
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                fi_pending[c] <= 1'b0;
+            end else if (created) begin
+                fi_pending[c] <= 1'b1;
+            end else if (started || fi_lost[c] || !carrier_enable[c]) begin
+                fi_pending[c] <= 1'b0;
+            end
         end
+
+        // Step both offsets and register the loss range of the first
+        assign first_kept = write_hit[c] ? fi_first_offset[c] - 24'd4 : fi_first_offset[c];
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                fi_first_offset[c] <= '0;
+                fi_first_lost[c] <= 1'b0;
+            end else if (created) begin
+                fi_first_offset[c] <= new_fi_first_offset;
+                fi_first_lost[c] <= new_fi_first_lost;
+            end else begin
+                fi_first_offset[c] <= first_kept;
+                fi_first_lost[c] <= field_lost_at(first_kept[23:2]);
+            end
+            if (reset) begin
+                fi_last_offset[c] <= '0;
+            end else if (created) begin
+                fi_last_offset[c] <= new_fi_last_offset;
+            end else if (write_hit[c]) begin
+                fi_last_offset[c] <= fi_last_offset[c] - 24'd4;
+            end
+        end
+
+        sfd_clock_gate fi_descriptor_gate (
+            .clk         (clk),
+            .enable      (created),
+            .test_enable (scan_enable),
+            .gated_clock (descriptor_clock)
+        );
+
+        logic [23:0] position;
+        logic [2:0]  bin;
+        logic [18:0] reference_re;
+        logic [18:0] reference_im;
+
+        always_ff @(posedge descriptor_clock) begin
+            position <= detected_position;
+            bin <= result_bin;
+            reference_re <= result_reference_re;
+            reference_im <= result_reference_im;
+        end
+
+        assign fi_pending_position[c] = position;
+        assign fi_pending_bin[c] = bin;
+        assign fi_pending_reference_re[c] = reference_re;
+        assign fi_pending_reference_im[c] = reference_im;
     end
 
-    // Step both FI offsets and register the loss range of the first
-    logic [23:0] fi_first_kept;
+    // Select the descriptor of the FI job that starts
+    logic [23:0] fi_start_position;
+    logic [2:0]  fi_start_bin;
+    logic [18:0] fi_start_reference_re;
+    logic [18:0] fi_start_reference_im;
 
-    assign fi_first_kept = write_hit[fi_pending_carrier] ? fi_first_offset - 24'd4 : fi_first_offset;
-
-    // The offsets and the carrier are reset, although no output uses them without a pending job, so that a
-    // four-state simulation of the netlist carries no unknown into the loss flags.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            fi_first_offset <= '0;
-            fi_first_lost <= 1'b0;
-        end else if (fi_create) begin
-            fi_first_offset <= new_fi_first_offset;
-            fi_first_lost <= new_fi_first_lost;
-        end else begin
-            fi_first_offset <= fi_first_kept;
-            fi_first_lost <= field_lost_at(fi_first_kept[23:2]);
+    always_comb begin
+        fi_start_position = 24'd0;
+        fi_start_bin = 3'd0;
+        fi_start_reference_re = 19'd0;
+        fi_start_reference_im = 19'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (fi_choice[c]) begin
+                fi_start_position = fi_start_position | fi_pending_position[c];
+                fi_start_bin = fi_start_bin | fi_pending_bin[c];
+                fi_start_reference_re = fi_start_reference_re | fi_pending_reference_re[c];
+                fi_start_reference_im = fi_start_reference_im | fi_pending_reference_im[c];
+            end
         end
-        if (reset) begin
-            fi_last_offset <= '0;
-        end else if (fi_create) begin
-            fi_last_offset <= new_fi_last_offset;
-        end else if (write_hit[fi_pending_carrier]) begin
-            fi_last_offset <= fi_last_offset - 24'd4;
-        end
-    end
-
-    sfd_clock_gate fi_clock_gate (
-        .clk         (clk),
-        .enable      (fi_create || reset),
-        .test_enable (scan_enable),
-        .gated_clock (fi_clock)
-    );
-
-    always_ff @(posedge fi_clock) begin
-        fi_pending_carrier <= reset ? 3'd0 : result_carrier;
-        fi_pending_position <= detected_position;
-        fi_pending_bin <= result_bin;
-        fi_pending_reference_re <= result_reference_re;
-        fi_pending_reference_im <= result_reference_im;
     end
 
     // Mark the FI unit busy from its start to its result
@@ -827,6 +891,43 @@ module sfd_search_ctrl #(
             fi_busy <= 1'b0;
         end
     end
+
+    // Mark a job whose carrier is disabled in any cycle after its start
+    // A block is followed from its start to its last read, and from then to its decision, so that the next block
+    // can start before it is decided; the previous block's decision always comes before the next block's last read.
+    // The FI unit runs one job at a time, from its start to its result. The enable of the decision cycle itself is
+    // tested where the result is taken.
+    assign last_block_read = read_issue && read_remaining == 7'd1 && !read_fi;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reading_restarted <= 1'b0;
+            deciding_restarted <= 1'b0;
+            deciding_carrier <= 3'd0;
+            fi_restarted <= 1'b0;
+            fi_running_carrier <= 3'd0;
+        end else begin
+            if (start_block) begin
+                reading_restarted <= 1'b0;
+            end else begin
+                reading_restarted <= reading_restarted || !carrier_enable[job_carrier];
+            end
+            if (last_block_read) begin
+                deciding_restarted <= reading_restarted || !carrier_enable[job_carrier];
+                deciding_carrier <= job_carrier;
+            end else begin
+                deciding_restarted <= deciding_restarted || !carrier_enable[deciding_carrier];
+            end
+            if (start_fi) begin
+                fi_restarted <= 1'b0;
+                fi_running_carrier <= fi_carrier_choice;
+            end else begin
+                fi_restarted <= fi_restarted || !carrier_enable[fi_running_carrier];
+            end
+        end
+    end
+
+    assign result_restarted = deciding_restarted;
 
     // Form each carrier's first address before the choice is known
     // The first word of a block at p is p / 4, and p = u - (N + 268) + 4W.
@@ -867,10 +968,10 @@ module sfd_search_ctrl #(
             end
         end
     end
-    assign field_start = fi_pending_position[9:0] + 10'(FIELD_FIRST);
+    assign field_start = fi_start_position[9:0] + 10'(FIELD_FIRST);
     assign field_words = 7'((10'(field_start[1:0]) + 10'(FIELD_LAST - FIELD_FIRST)) >> 2) + 7'd1;
 
-    assign start_carrier = start_fi ? fi_pending_carrier : block_carrier;
+    assign start_carrier = start_fi ? fi_carrier_choice : block_carrier;
     assign start_address = start_fi ? field_start[9:2] : block_address;
     assign start_words = start_fi ? field_words : block_words;
 
@@ -974,7 +1075,7 @@ module sfd_search_ctrl #(
     always_ff @(posedge descriptor_clock) begin
         job_tracking <= start_track;
         start_sosf_index <= sosf_index;
-        start_offset <= start_fi ? fi_pending_position : chosen_offset;
+        start_offset <= start_fi ? fi_start_position : chosen_offset;
         start_count <= start_fi ? 22'd0 : chosen_count;
         start_was_block <= !start_fi;
     end
@@ -990,9 +1091,9 @@ module sfd_search_ctrl #(
     );
 
     always_ff @(posedge reference_clock) begin
-        job_bin <= fi_pending_bin;
-        job_reference_re <= fi_pending_reference_re;
-        job_reference_im <= fi_pending_reference_im;
+        job_bin <= fi_start_bin;
+        job_reference_re <= fi_start_reference_re;
+        job_reference_im <= fi_start_reference_im;
     end
 
 endmodule

@@ -18,6 +18,7 @@ module sfd_tracker (
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
     input  logic             result_estimate_valid,
+    input  logic             result_restarted,
 
     input  logic [7:0]       tracking_lost,
 
@@ -70,7 +71,9 @@ module sfd_tracker (
 
     // Classify the block decision
     assign acquisition = !result_tracking;
-    assign applies = result_valid && (|(decision_select & carrier_enable & (result_tracking ? locked : ~locked)));
+    // A block whose carrier was disabled after its start is discarded, even when the carrier is enabled again.
+    assign applies = result_valid && !result_restarted
+                     && (|(decision_select & carrier_enable & (result_tracking ? locked : ~locked)));
 
     assign decision_lock = applies && acquisition && result_estimate_valid && result_hit;
     assign decision_track_hit = applies && result_tracking && result_hit;
