@@ -296,7 +296,8 @@ No port therefore accepts a transfer while the logic behind it is in reset.
 In functional use the block bounds the path from ``rst_n`` to its synchroniser to one ``clk`` period (7.35 ns) and the
 path from ``axi_rst_n`` to one ``axi_clk`` period (14.7 ns), with no hold requirement. Treat both ports as asynchronous
 in your functional timing. In scan mode the synchronisers are bypassed and each reset port drives its domain's reset
-directly, so in shift mode both ports are timed inputs with the 16 ns budget below.
+directly, so a domain is in reset exactly in the cycles in which its port is low, and in shift mode both ports are timed
+inputs with the 16 ns budget below.
 
 Port budgets
 ------------

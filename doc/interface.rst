@@ -126,6 +126,31 @@ Ports
      - west
      - scan chains; ``scan_out`` is tied low in the RTL and driven by the stitched chains
 
+Reset timing
+~~~~~~~~~~~~
+
+Each domain is in reset in the cycles of its own clock that the table gives, for a reset port low from the start of
+cycle n to the start of cycle n+k (specification, sections Resets and Modes). In scan mode you must hold ``axi_rst_n``
+over whole ``axi_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - in reset
+     - first cycle out of reset
+   * - functional (``scan_mode`` 0)
+     - n+2 to n+k+1
+     - n+k+2
+   * - scan (``scan_mode`` 1)
+     - n to n+k-1, exactly the cycles in which the port is low
+     - n+k
+
+``sym_ready``, ``rpt_valid``, the STATUS register's ``core_reset`` bit and the SLVERR of core-domain registers follow
+the core domain's reset in the same ``clk`` cycle. The AXI ready and valid outputs follow the AXI domain's reset in the
+same ``axi_clk`` cycle, and the core's copy of the carrier enables is forced to 0 at the end of every core cycle of an
+AXI reset.
+
 Symbol input
 ~~~~~~~~~~~~
 

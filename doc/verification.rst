@@ -29,8 +29,8 @@ Every file is hexadecimal text for ``$readmemh``, one entry a line. A case may l
      - the number of cycles to play
    * - ``stimulus.hex``
      - one 32-bit word a cycle, from cycle 0
-     - 31 ``sym_valid``, 30 ``rpt_ready``, 29 ``rst_n``, 28 ``axi_rst_n``, 26:24 ``sym_tag``, 15:8 ``sym_i``,
-       7:0 ``sym_q``
+     - 31 ``sym_valid``, 30 ``rpt_ready``, 29 ``rst_n``, 28 ``axi_rst_n``, 27 ``scan_mode`` (held over each
+       ``axi_clk`` cycle), 26:24 ``sym_tag``, 15:8 ``sym_i``, 7:0 ``sym_q``
    * - ``axi.hex``
      - one 128-bit word an access, in order
      - 127:96 start cycle (even), 95 write, 91:80 address, 79:48 write data or expected read data, 47:44 strobes,
@@ -74,10 +74,13 @@ Runs
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic with reports waiting, and a symbol in the first cycle after it ends; every carrier
        then detects an SOSF early in its new history, which a search or tracking position kept from before the reset
-       would miss
+       would miss; near the end, in scan mode, ``rst_n`` pulses of 9 cycles and 1 cycle with STATUS and a core register
+       read in reset and in the first cycle out of it
    * - ``test=axi_reset``
      - ``axi_rst_n`` alone in mid-traffic with reports waiting, and an AXI access in the first cycle after it ends; the
-       reset is timed so that the core first sees it in the decision cycle of a block, which is discarded
+       reset is timed so that the core first sees it in the decision cycle of a block, which is discarded; later, in
+       scan mode, an ``axi_rst_n`` pulse of two ``axi_clk`` cycles that the core sees in the next block's decision
+       cycle, one cycle after it begins
    * - ``test=config``
      - SOSF index, threshold and enables written during a search; two SOSF index writes are timed so that the core sees
        one in the start cycle of a tracking block and the other in the cycle after

@@ -34,6 +34,10 @@ INDEX_WRITES_FROM = 59_000
 INDEX_WRITES_TO = 69_000
 RESET_FIRST_SOSF = 30
 
+# Scan-mode phase near the end of the reset cases, where each reset port acts without its synchroniser
+SCAN_PHASE = 400
+SCAN_LENGTH = 200
+
 # Backpressure phases: lock, full stall, drain, stall with single-cycle pulses, release
 BACKPRESSURE_LENGTH = 74_000
 BACKPRESSURE_SF_LENGTH = 300
@@ -336,6 +340,23 @@ def build_core_reset(lanes, seed, length=70_000, reset_start=None):
         builder.read(cycle + 8, ADDRESS_SKIPPED, "after reset")
         builder.read(cycle + 16, ADDRESS_LOCKED)
     builder.restart(first_out, setup)
+
+    # Pulse rst_n in scan mode for 9 cycles, read the in-reset flag in it and a core register in its first cycle out
+    scan_start = length - SCAN_PHASE
+    builder.scan_mode(scan_start, scan_start + SCAN_LENGTH)
+    builder.scan_event = scan_start + 40
+    pulse_stop = builder.scan_event + 9
+    builder.reset_core(builder.scan_event, pulse_stop)
+    builder.read(builder.scan_event - 2, ADDRESS_STATUS, "scan mode, in reset")
+    builder.read(pulse_stop - 3, ADDRESS_BLOCKS, "scan mode, first cycle out of reset")
+    builder.restart(pulse_stop, setup)
+
+    # Pulse it for one odd cycle, so that a symbol arrives in the first cycle out of reset
+    pulse = pulse_stop + 32
+    builder.reset_core(pulse, pulse + 1)
+    builder.read(pulse - 3, ADDRESS_BLOCKS, "scan mode, in reset")
+    builder.read(pulse + 5, ADDRESS_STATUS, "scan mode, out of reset")
+    builder.restart(pulse + 1, setup)
     return builder
 
 
@@ -352,7 +373,7 @@ def stale_pointers(builder, lanes):
     return pointers
 
 
-def build_axi_reset(lanes, seed, length=70_000, reset_start=None):
+def build_axi_reset(lanes, seed, length=70_000, reset_start=None, scan_start=None):
     rng = np.random.default_rng(seed)
     builder = start_case("axi_reset", length)
     setup = three_locked_carriers(builder, rng)
@@ -372,6 +393,20 @@ def build_axi_reset(lanes, seed, length=70_000, reset_start=None):
     cycle = builder.read(cycle, ADDRESS_LOCKED)
     cycle = builder.configure(cycle + 200, setup, 0x07, DETECT_DEFAULT)
     builder.read(length - 500, ADDRESS_LOCKED)
+    builder.restart(cycle - 8 + 4, setup)
+    if scan_start is None:
+        return builder
+
+    # Pulse axi_rst_n in scan mode for two AXI cycles and access the slave in its first cycle out of reset
+    builder.scan_mode(scan_start - 20, scan_start + 40)
+    builder.scan_event = scan_start
+    builder.reset_axi(scan_start, scan_start + 4)
+    builder.read(scan_start - 8, ADDRESS_ENABLE, "scan mode, before reset")
+    builder.read(scan_start + 4, ADDRESS_ENABLE, "scan mode, first AXI cycle out of reset")
+    builder.read(scan_start + 12, ADDRESS_LOCKED, "scan mode, out of reset")
+
+    # Configure again in functional mode
+    cycle = builder.configure(scan_start + 100, setup, 0x07, DETECT_DEFAULT)
     builder.restart(cycle - 8 + 4, setup)
     return builder
 
@@ -788,6 +823,19 @@ def search_reset(name, lanes, seed):
                            and outcome not in ("discarded", "estimate", "quiet")) - 5
     builder = build(lanes, seed, reset_start=reset_start)
     builder.tuning = f"reset from cycle {reset_start}, a block report generated in cycle {generated}"
+    result = SfdModel(lanes).run(builder.stimulus, builder.accesses)
+    if name == "core_reset":
+        return builder, result
+
+    # Let the scan-mode AXI reset begin in the cycle before the decision of a block with a report
+    decision = next((cycle for cycle, kind, _, _, outcome in result.decisions
+                     if kind != "fi" and cycle % 2 == 1 and builder.event + 10_000 < cycle < builder.length - SCAN_PHASE
+                     and outcome not in ("discarded", "estimate", "quiet")), None)
+    assert decision is not None, "axi_reset: no block with a report for the scan-mode reset"
+    scan_start = decision - 1
+    tuning = builder.tuning
+    builder = build(lanes, seed, reset_start=reset_start, scan_start=scan_start)
+    builder.tuning = f"{tuning}, scan-mode AXI reset from cycle {scan_start}"
     return builder, SfdModel(lanes).run(builder.stimulus, builder.accesses)
 
 
@@ -898,6 +946,10 @@ def check_case(name, builder, result):
         if not any(cycle == builder.event + 5 and kind != "fi" and outcome == "discarded"
                    for cycle, kind, _, _, outcome in result.decisions):
             problems.append("no block discarded in the first core cycle that sees the AXI reset")
+        if builder.scan_event is not None and not any(cycle == builder.scan_event + 1 and kind != "fi"
+                                                      and outcome == "discarded"
+                                                      for cycle, kind, _, _, outcome in result.decisions):
+            problems.append("no block discarded in the first core cycle that sees the scan-mode AXI reset")
     if name == "config":
         problems += check_index_writes(builder, result)
     if name == "registers":
@@ -1039,6 +1091,10 @@ def check_core_reset(builder, result):
     for c, pointer in stale_pointers(builder, result.lanes).items():
         if abs(pointer) < 4 * result.lanes:
             problems.append(f"carrier {c} has its next block at {pointer} when the reset begins, too close to 0")
+
+    # Leave reset right after each scan-mode pulse
+    if builder.scan_event is not None and result.reset_exits[2:] != [builder.scan_event + 9, builder.scan_event + 42]:
+        problems.append(f"the scan-mode pulses end the core reset in cycles {result.reset_exits[2:]}")
     return problems
 
 

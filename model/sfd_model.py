@@ -80,6 +80,7 @@ class Stimulus:
     ready: np.ndarray
     rst_n: np.ndarray
     axi_rst_n: np.ndarray
+    scan_mode: np.ndarray
     tag: np.ndarray
     sym_i: np.ndarray
     sym_q: np.ndarray
@@ -90,6 +91,7 @@ class Stimulus:
                    ready=np.ones(length, dtype=np.uint8),
                    rst_n=np.ones(length, dtype=np.uint8),
                    axi_rst_n=np.ones(length, dtype=np.uint8),
+                   scan_mode=np.zeros(length, dtype=np.uint8),
                    tag=np.zeros(length, dtype=np.uint8),
                    sym_i=np.zeros(length, dtype=np.int16),
                    sym_q=np.zeros(length, dtype=np.int16))
@@ -101,6 +103,7 @@ class Stimulus:
         """32-bit stimulus words, one a cycle"""
         return ((self.valid.astype(np.uint32) << 31) | (self.ready.astype(np.uint32) << 30)
                 | (self.rst_n.astype(np.uint32) << 29) | (self.axi_rst_n.astype(np.uint32) << 28)
+                | (self.scan_mode.astype(np.uint32) << 27)
                 | ((self.tag.astype(np.uint32) & 7) << 24)
                 | ((self.sym_i.astype(np.int32).astype(np.uint32) & 0xFF) << 8)
                 | (self.sym_q.astype(np.int32).astype(np.uint32) & 0xFF))
@@ -414,6 +417,7 @@ class SfdModel:
         ready = stimulus.ready[:length].tolist()
         rst_n = stimulus.rst_n[:length].tolist()
         axi_rst_n = stimulus.axi_rst_n[:length].tolist()
+        scan_mode = stimulus.scan_mode[:length].tolist()
         tag = stimulus.tag[:length].tolist()
         sym_i = stimulus.sym_i[:length].tolist()
         sym_q = stimulus.sym_q[:length].tolist()
@@ -430,10 +434,22 @@ class SfdModel:
             previous = access.start
             serve_at[access.start + 3] = access
 
+        # Follow each reset port through its synchroniser, or directly in scan mode
+        # In scan mode the AXI reset port is sampled in the second core cycle of each AXI cycle, so the case must hold
+        # scan_mode and axi_rst_n over each AXI cycle.
+        for t in range(0, length - 1, 2):
+            assert scan_mode[t] == scan_mode[t + 1], f"scan_mode changes inside the AXI cycle of cycle {t}"
+            assert not scan_mode[t] or axi_rst_n[t] == axi_rst_n[t + 1], f"axi_rst_n changes in scan mode at {t}"
+
         def axi_in_reset(axi_cycle):
+            second = min(2 * axi_cycle + 1, length - 1)
+            if scan_mode[second]:
+                return axi_rst_n[second] == 0
             return axi_cycle < 2 or axi_rst_n[2 * axi_cycle - 3] == 0
 
         def core_in_reset(cycle):
+            if scan_mode[cycle]:
+                return rst_n[cycle] == 0
             return cycle < 2 or rst_n[cycle - 2] == 0
 
         for t in range(length):

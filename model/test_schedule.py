@@ -341,6 +341,50 @@ def test_reset_timing():
         SfdModel(9).run(early.stimulus, early.accesses)
 
 
+def test_scan_mode_reset_follows_the_port():
+    # rst_n low in cycles 100 to 108 puts the core in reset in exactly those cycles in scan mode, two later without it
+    builder = CaseBuilder("scan", 200)
+    builder.reset_core(0, 8)
+    builder.reset_axi(0, 8)
+    builder.scan_mode(90, 140)
+    builder.reset_core(100, 109)
+    builder.read(98, ADDRESS_STATUS)
+    builder.read(106, ADDRESS_BLOCKS)
+    builder.read(114, ADDRESS_STATUS)
+    result = SfdModel(9).run(builder.stimulus, builder.accesses)
+    assert result.reset_exits == [10, 109]
+    responses = [(access.expected_data, access.expected_response) for access in result.accesses]
+    assert responses == [(1, 0), (0, 0), (0, 0)]
+
+    builder.stimulus.scan_mode[:] = 0
+    result = SfdModel(9).run(builder.stimulus, builder.accesses)
+    assert result.reset_exits == [10, 111]
+    responses = [(access.expected_data, access.expected_response) for access in result.accesses]
+    assert responses == [(0, 0), (0, RESPONSE_SLVERR), (0, 0)]
+
+    # axi_rst_n low from cycle 200 in scan mode drops the core's copy of the enables at 201
+    builder = CaseBuilder("axi", 400)
+    builder.reset_core(0, 8)
+    builder.reset_axi(0, 8)
+    builder.write(100, ADDRESS_ENABLE, 0x01)
+    builder.scan_mode(190, 230)
+    builder.reset_axi(200, 220)
+    symbols = np.ones((40, 2), dtype=np.int64)
+    builder.play(0, symbols, np.arange(120, 200, 2))
+    symbols_stored = {}
+    for length in (200, 201, 202):
+        model = SfdModel(9)
+        model.run(builder.stimulus, builder.accesses, length=length)
+        symbols_stored[length] = model.carriers[0].symbols
+    assert symbols_stored[200] == symbols_stored[201] == 40
+    assert symbols_stored[202] == 0
+
+    # A case that changes scan_mode inside an AXI cycle is refused
+    builder.stimulus.scan_mode[231] = 1
+    with pytest.raises(AssertionError):
+        SfdModel(9).run(builder.stimulus, builder.accesses)
+
+
 def test_register_map():
     builder = cases.build_registers(9, cases.SEEDS["registers"])
     result = SfdModel(9).run(builder.stimulus, builder.accesses)

@@ -98,6 +98,7 @@ class CaseBuilder:
         self.restarts = []
         self.pulses = []
         self.event = None
+        self.scan_event = None
 
     # Drive the resets and the receiver
     def reset_core(self, start, stop):
@@ -108,6 +109,9 @@ class CaseBuilder:
 
     def ready_low(self, start, stop):
         self.stimulus.ready[start:stop] = 0
+
+    def scan_mode(self, start, stop):
+        self.stimulus.scan_mode[start:stop] = 1
 
     # Add AXI accesses, each returning the next free start cycle
     def write(self, cycle, address, data, strobes=0xF, note=""):

@@ -17,9 +17,8 @@ module sfd_reset_sync (
         second_stage <= first_stage;
     end
 
-    assign in_reset = !second_stage;
-
-    // Bypass in scan mode so that the port controls every flop
+    // Bypass in scan mode so that the port controls every flop and the in-reset flag
     assign reset = scan_mode ? !reset_n_port : !second_stage;
+    assign in_reset = reset;
 
 endmodule

@@ -257,6 +257,14 @@ module meghna_sfd_tb;
       if (reports[index][95:64] <= reports[index - 1][95:64])
         bench_fail($sformatf("expected report %0d does not leave after the one before", index));
 
+    // Hold scan_mode, and axi_rst_n in scan mode, over each axi_clk cycle
+    for (index = 0; index + 1 < length; index += 2) begin
+      if (stimulus[index][27] != stimulus[index + 1][27])
+        bench_fail($sformatf("scan_mode changes inside the axi_clk cycle of cycle %0d", index));
+      if (stimulus[index][27] && stimulus[index][28] != stimulus[index + 1][28])
+        bench_fail($sformatf("axi_rst_n changes inside the axi_clk cycle of cycle %0d in scan mode", index));
+    end
+
     $display("case %s: %0d cycles, %0d accesses, %0d reports, clk period %0.3f ns",
              test_name, length, access_count, report_count, period_ns);
   endtask
@@ -269,6 +277,7 @@ module meghna_sfd_tb;
     rpt_ready = word[30];
     rst_n = word[29];
     axi_rst_n = word[28];
+    scan_mode = word[27];
     sym_tag = word[26:24];
     sym_i = word[15:8];
     sym_q = word[7:0];
@@ -335,8 +344,12 @@ module meghna_sfd_tb;
     logic [95:0] expected;
     bit leaving;
 
+    // Follow rst_n through its synchroniser, or directly in scan mode
     core_reset_before = core_reset_now;
-    core_reset_now = n >= 2 && stimulus[n - 2][29] == 1'b0;
+    if (stimulus[n][27])
+      core_reset_now = stimulus[n][29] == 1'b0;
+    else
+      core_reset_now = n >= 2 && stimulus[n - 2][29] == 1'b0;
     if (core_reset_now)
       core_known = 1'b1;
     if (core_reset_before && !core_reset_now)
@@ -419,14 +432,20 @@ module meghna_sfd_tb;
   // Check the AXI ports at the end of an axi_clk cycle
   task automatic check_axi(input int n);
     int axi_cycle;
+    int second_cycle;
     bit expect_write_ready;
     bit expect_read_ready;
     bit expect_write_response;
     bit expect_read_response;
     logic [40:0] outputs;
 
+    // Follow axi_rst_n through its synchroniser, or directly in scan mode
     axi_cycle = n / 2;
-    axi_reset_now = axi_cycle >= 2 && stimulus[2 * axi_cycle - 3][28] == 1'b0;
+    second_cycle = 2 * axi_cycle + 1 < length ? 2 * axi_cycle + 1 : n;
+    if (stimulus[second_cycle][27])
+      axi_reset_now = stimulus[second_cycle][28] == 1'b0;
+    else
+      axi_reset_now = axi_cycle >= 2 && stimulus[2 * axi_cycle - 3][28] == 1'b0;
     if (axi_reset_now)
       axi_known = 1'b1;
     outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid,
