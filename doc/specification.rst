@@ -78,7 +78,8 @@ Resets
 Each reset port (``rst_n`` for the core domain, ``axi_rst_n`` for the AXI domain) is active low and may change at any time.
 Each domain synchronises both edges of its reset port through two flip-flops that have no asynchronous clear
 (``sfd_reset_sync``). The second flip-flop's output is the domain's reset, which every other register of the domain uses as
-a synchronous reset. A domain is *in reset* in every cycle in which its second synchroniser stage holds 0.
+a synchronous reset. In functional mode a domain is *in reset* in every cycle in which its second synchroniser stage
+holds 0 (section Modes gives scan mode).
 
 With a reset port low from the start of cycle n to the start of cycle n+k, the domain is in reset in cycles n+2 to n+k+1, all
 its registers hold their reset values in cycle n+k+2, and that cycle is the domain's first cycle out of reset. Clocks must
@@ -100,8 +101,10 @@ run while a reset is low; the outputs are defined from the third clock cycle of 
      - the core sees every carrier disabled and clears each carrier's state as when software disables it; reports already
        in the FIFO still leave
 
-While the core domain is in reset ``sym_ready`` and ``rpt_valid`` are low. While the AXI domain is in reset every AXI ready
-and valid output is low. No port therefore accepts a transfer while the logic behind it is in reset.
+While the core domain is in reset ``sym_ready`` and ``rpt_valid`` are low, STATUS reads 1 in ``core_reset`` and an access
+to a core-domain register ends with SLVERR. While the AXI domain is in reset every AXI ready and valid output is low, and
+the core's copy of the carrier enables is loaded with 0. No port therefore accepts a transfer while the logic behind it is
+in reset, in either mode.
 
 The 16-bit cycle counter is 0 in the core's first cycle out of reset and counts every ``clk`` cycle after it, wrapping.
 
@@ -174,8 +177,14 @@ Modes
      - free (timed input)
      - ``clk`` and ``axi_clk`` 40 ns
 
-In ``scan_mode`` each reset synchroniser is bypassed, so that each reset port drives its domain's reset directly. Every
-flip-flop is a scan flip-flop on one of 8 chains, each chain within one clock domain. Clock gates take ``scan_en`` on
+In ``scan_mode`` each reset synchroniser is bypassed, so that each reset port drives its domain's reset directly. In
+``scan_mode`` a domain is in reset in every cycle in which its reset port is low, and the first cycle with the port high
+is its first cycle out of reset. ``sym_ready``, the STATUS register's ``core_reset`` bit, the SLVERR of core-domain
+registers and the forcing of the carrier enables low follow the port in the same cycle, through combinational paths
+that only scan mode selects. ``axi_rst_n`` and ``scan_mode`` must be held over whole ``axi_clk`` cycles, because the AXI
+outputs follow ``axi_rst_n`` at once but the AXI registers take it only at the ``axi_clk`` edge.
+
+Every flip-flop is a scan flip-flop on one of 8 chains, each chain within one clock domain. Clock gates take ``scan_en`` on
 their test enable. The scan ports exist in the RTL, where ``scan_out`` is tied low; the flow stitches the chains.
 
 Data flow and units
@@ -635,8 +644,9 @@ fails on any other die or core, or on a starting utilization above 53%.
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each change below comes from the ``rtl`` check of sign-off on the cloning stage's database, which compares the netlist
-with the RTL register by register (Back end to GDS, section Closing the rtl check). The outline stays as frozen.
+The first four changes below come from the ``rtl`` check of sign-off on the cloning stage's database, which compares the
+netlist with the RTL register by register (Back end to GDS, section Closing the rtl check), and the last from the
+testbench. The outline stays as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +675,13 @@ with the RTL register by register (Back end to GDS, section Closing the rtl chec
      - synthesis built the arrays as memories and packed their bits under other names, so the check could not pair
        them and started them in random states of their own: 4 of 64 random runs differed at
        ``fi_transform.stage[1].out_value`` in cycle 11,934 on the final netlist of ``057e810``
+   * - in scan mode each domain's in-reset flag, behind ``sym_ready``, STATUS, the SLVERR of core-domain registers and
+       the forcing of the carrier enables low, follows its reset port directly, as its reset does (section Modes)
+     - ``556b309``
+     - the testbench's scan-mode phases of ``test=core_reset`` and ``test=axi_reset``: ``sym_ready`` stayed high for
+       two cycles after ``rst_n`` fell in scan mode while the core's registers took the reset, and a carrier still
+       enabled in the first core cycle of a scan-mode AXI reset gave a DETECT report
 
-With these changes synthesis gives 73,559 standard cells without its buffers (11,107 flip-flops) and 1,110,948 um2,
+With the first four changes synthesis gives 73,559 standard cells without its buffers (11,107 flip-flops) and 1,110,948 um2,
 against 72,959 and 1,106,035 um2 at the freeze. The floorplan stage then counts 1,203,267 um2 of standard cells, a
 starting utilization of 52.9% in the frozen core.
