@@ -621,7 +621,6 @@ module meghna_sfd #(
         .result_position        (result_position),
         .result_tracking        (result_tracking),
         .result_estimate_valid  (result_estimate_valid),
-        .detected_position      (detected_position),
         .decision_lock          (decision_lock),
         .decision_track_hit     (decision_track_hit),
         .decision_track_miss    (decision_track_miss),

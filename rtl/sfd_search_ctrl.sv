@@ -36,7 +36,6 @@ module sfd_search_ctrl #(
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
     input  logic             result_estimate_valid,
-    input  logic [23:0]      detected_position,
     input  logic             decision_lock,
     input  logic             decision_track_hit,
     input  logic             decision_track_miss,
@@ -117,12 +116,11 @@ module sfd_search_ctrl #(
     logic [7:0][7:0]  lost_fi_count;
 
     logic [7:0]       fi_pending;
-    logic [7:0][23:0] fi_pending_position;
     logic [7:0][2:0]  fi_pending_bin;
     logic [7:0][18:0] fi_pending_reference_re;
     logic [7:0][18:0] fi_pending_reference_im;
     logic [7:0][23:0] fi_first_offset;
-    logic [7:0][23:0] fi_last_offset;
+    logic [7:0]       fi_complete;
     logic [7:0]       fi_first_lost;
     logic             fi_busy;
     logic             reading_restarted;
@@ -200,7 +198,7 @@ module sfd_search_ctrl #(
     for (genvar c = 0; c < 8; c++) begin : fi_state
         assign fi_enabled[c] = fi_pending[c] && carrier_enable[c];
         assign fi_lost[c] = fi_enabled[c] && fi_first_lost[c];
-        assign fi_ready[c] = fi_enabled[c] && fi_last_offset[c][23] && !fi_first_lost[c] && !fi_busy;
+        assign fi_ready[c] = fi_enabled[c] && fi_complete[c] && !fi_first_lost[c] && !fi_busy;
     end
 
     // Choose the FI job of the lowest carrier
@@ -797,6 +795,7 @@ module sfd_search_ctrl #(
         logic        started;
         logic        created;
         logic [23:0] first_kept;
+        logic [23:0] last_kept;
         logic        descriptor_clock;
 
         assign started = fi_start_select[c];
@@ -812,8 +811,10 @@ module sfd_search_ctrl #(
             end
         end
 
-        // Step both offsets and register the loss range of the first
+        // Step the first offset and register its loss range, and whether the last word is written
+        // The last offset is the first plus 449, so q + 719 - 4W is negative when the job is complete.
         assign first_kept = write_hit[c] ? fi_first_offset[c] - 24'd4 : fi_first_offset[c];
+        assign last_kept = first_kept + (FIELD_LAST - FIELD_FIRST);
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -827,11 +828,11 @@ module sfd_search_ctrl #(
                 fi_first_lost[c] <= field_lost_at(first_kept[23:2]);
             end
             if (reset) begin
-                fi_last_offset[c] <= '0;
+                fi_complete[c] <= 1'b0;
             end else if (created) begin
-                fi_last_offset[c] <= new_fi_last_offset;
-            end else if (write_hit[c]) begin
-                fi_last_offset[c] <= fi_last_offset[c] - 24'd4;
+                fi_complete[c] <= new_fi_last_offset[23];
+            end else begin
+                fi_complete[c] <= last_kept[23];
             end
         end
 
@@ -842,38 +843,48 @@ module sfd_search_ctrl #(
             .gated_clock (descriptor_clock)
         );
 
-        logic [23:0] position;
         logic [2:0]  bin;
         logic [18:0] reference_re;
         logic [18:0] reference_im;
 
         always_ff @(posedge descriptor_clock) begin
-            position <= detected_position;
             bin <= result_bin;
             reference_re <= result_reference_re;
             reference_im <= result_reference_im;
         end
 
-        assign fi_pending_position[c] = position;
         assign fi_pending_bin[c] = bin;
         assign fi_pending_reference_re[c] = reference_re;
         assign fi_pending_reference_im[c] = reference_im;
     end
 
     // Select the descriptor of the FI job that starts
-    logic [23:0] fi_start_position;
-    logic [2:0]  fi_start_bin;
+    // The field's position is q = u + 4W - 270 for its first offset u, so its first address is formed like a
+    // block's.
+    logic [7:0][7:0] fi_first_address;
+    logic [23:0]     fi_start_offset;
+    logic [21:0]     fi_start_count;
+    logic [7:0]      fi_start_address;
+    logic [2:0]      fi_start_bin;
     logic [18:0] fi_start_reference_re;
     logic [18:0] fi_start_reference_im;
 
+    for (genvar c = 0; c < 8; c++) begin : fi_address
+        assign fi_first_address[c] = fi_first_offset[c][9:2] + word_count[c][7:0];
+    end
+
     always_comb begin
-        fi_start_position = 24'd0;
+        fi_start_offset = 24'd0;
+        fi_start_count = 22'd0;
+        fi_start_address = 8'd0;
         fi_start_bin = 3'd0;
         fi_start_reference_re = 19'd0;
         fi_start_reference_im = 19'd0;
         for (int c = 0; c < 8; c++) begin
             if (fi_choice[c]) begin
-                fi_start_position = fi_start_position | fi_pending_position[c];
+                fi_start_offset = fi_start_offset | fi_first_offset[c];
+                fi_start_count = fi_start_count | word_count[c];
+                fi_start_address = fi_start_address | fi_first_address[c];
                 fi_start_bin = fi_start_bin | fi_pending_bin[c];
                 fi_start_reference_re = fi_start_reference_re | fi_pending_reference_re[c];
                 fi_start_reference_im = fi_start_reference_im | fi_pending_reference_im[c];
@@ -948,7 +959,6 @@ module sfd_search_ctrl #(
     logic [21:0] chosen_count;
     logic [7:0]  block_address;
     logic [6:0]  block_words;
-    logic [9:0]  field_start;
     logic [6:0]  field_words;
     logic [2:0]  start_carrier;
     logic [7:0]  start_address;
@@ -968,11 +978,10 @@ module sfd_search_ctrl #(
             end
         end
     end
-    assign field_start = fi_start_position[9:0] + 10'(FIELD_FIRST);
-    assign field_words = 7'((10'(field_start[1:0]) + 10'(FIELD_LAST - FIELD_FIRST)) >> 2) + 7'd1;
+    assign field_words = 7'((10'(fi_start_offset[1:0]) + 10'(FIELD_LAST - FIELD_FIRST)) >> 2) + 7'd1;
 
     assign start_carrier = start_fi ? fi_carrier_choice : block_carrier;
-    assign start_address = start_fi ? field_start[9:2] : block_address;
+    assign start_address = start_fi ? fi_start_address : block_address;
     assign start_words = start_fi ? field_words : block_words;
 
     // Sequence the reads and stall for writes to the same SRAM
@@ -1075,13 +1084,13 @@ module sfd_search_ctrl #(
     always_ff @(posedge descriptor_clock) begin
         job_tracking <= start_track;
         start_sosf_index <= sosf_index;
-        start_offset <= start_fi ? fi_start_position : chosen_offset;
-        start_count <= start_fi ? 22'd0 : chosen_count;
+        start_offset <= start_fi ? fi_start_offset : chosen_offset;
+        start_count <= start_fi ? fi_start_count : chosen_count;
         start_was_block <= !start_fi;
     end
 
     assign job_sosf_index = start_sosf_index[job_carrier];
-    assign job_position = start_offset + {start_count, 2'b00} - (start_was_block ? BLOCK_SPAN : 24'd0);
+    assign job_position = start_offset + {start_count, 2'b00} - (start_was_block ? BLOCK_SPAN : FIELD_FIRST);
 
     sfd_clock_gate reference_clock_gate (
         .clk         (clk),
