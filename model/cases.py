@@ -73,6 +73,20 @@ SATURATION_TAIL = 1_500
 EDGE_SF_LENGTH = -600
 EDGE_LOST_RANGE = (0x80_0004, 0xFF_FC1F)
 
+# Carriers of the fi_values case across the searched range: SOSF index, frequency in bins, FI values. Each has
+# eight cycles a symbol and starts its stream alone, so that its search sees every offset, and the starts are far
+# enough apart that no FI job waits while another is pending. The SOSF is strong enough that every searched one is
+# a hit, and weak enough that no offset beside it is one.
+FI_RANGE_CARRIERS = {1: (33, -0.5, (49, 15, 57)), 2: (77, 1.5, (51, 53, 0)), 3: (121, -1.5, (63, 32, 31)),
+                     4: (200, 2.45, (1, 62, 33)), 6: (240, -2.45, (16, 47, 30)), 7: (99, 0.7, (8, 40, 23))}
+FI_RANGE_START = 140_000
+FI_RANGE_LENGTH = 76_000
+FI_RANGE_PERIOD = 8
+FI_RANGE_STAGGER = 4_000
+FI_RANGE_SF_LENGTH = 3_000
+FI_RANGE_FIRST = 120
+FI_RANGE_AMPLITUDE = 1.2 * NOISE
+
 # Report queue of the design: seven slots besides the output register, filled lowest free slot first
 REPORT_SLOTS = 7
 REPORT_CLASS = {REPORT_DETECT: 0, REPORT_TRACK: 0, REPORT_FI: 1, REPORT_LOSS: 2}
@@ -114,11 +128,12 @@ def superframe_list(first, sf_length, count, rng, skip=(), shifts=None, fi_value
 
 
 def add_superframes(builder, carrier, signal, frames):
-    """Add the present superframes and note their positions as the expected detections"""
+    """Add the present superframes and note their positions as the expected detections, with their FI values"""
     for position, present, fi_value in frames:
         if present:
             signal.add(position, fi_value)
             builder.expected.setdefault(carrier, set()).add(position)
+            builder.sent_values[(carrier, position)] = fi_value
 
 
 # Case builders
@@ -434,21 +449,36 @@ def build_tracking(lanes, seed, length=150_000):
     return builder
 
 
-def build_fi_values(lanes, seed, length=140_000):
+def build_fi_values(lanes, seed, length=FI_RANGE_START + FI_RANGE_LENGTH):
     rng = np.random.default_rng(seed)
     builder = start_case("fi_values", length)
     setup = {0: (19, 900), 5: (160, 900)}
-    builder.configure(FIRST_AXI, setup, 0x21, DETECT_DEFAULT)
+    setup.update({c: (index, FI_RANGE_SF_LENGTH) for c, (index, _, _) in FI_RANGE_CARRIERS.items()})
+    builder.configure(FIRST_AXI, setup, 0xFF, DETECT_DEFAULT)
 
     # Send 32 values of either sign on each of two carriers, at bins -2 and +2 and half a superframe apart
     values = {0: list(range(0, 64, 2)), 5: list(range(1, 64, 2))}
     bins = {0: 0, 5: 4}
     phases = {0: 0, 5: 2}
     firsts = {0: 60, 5: 510}
-    for c, (index, sf_length) in setup.items():
+    for c in (0, 5):
+        index, sf_length = setup[c]
         signal = make_signal(rng, index, bins[c], fi_amplitude=FI_STRONG)
         add_superframes(builder, c, signal, superframe_list(firsts[c], sf_length, 40, rng, fi_values=values[c]))
-        play_signal(builder, c, signal, regular_cycles(TRAFFIC_START + phases[c], 4, length // 4), rng)
+        cycles = regular_cycles(TRAFFIC_START + phases[c], 4, (FI_RANGE_START - TRAFFIC_START) // 4)
+        play_signal(builder, c, signal, cycles, rng)
+
+    # Then stop carriers 0 and 5, and send six carriers across the searched range, each starting alone
+    builder.write(FI_RANGE_START, ADDRESS_ENABLE, 0xFF & ~0x21)
+    for slot, (c, (index, frequency, fi_values)) in enumerate(FI_RANGE_CARRIERS.items()):
+        bin_index = min(max(int(np.floor(frequency + 0.5)), -2), 2) + 2
+        signal = make_signal(rng, index, bin_index, amplitude=FI_RANGE_AMPLITUDE, fi_amplitude=FI_STRONG)
+        signal.offset = frequency - (bin_index - 2)
+        frames = superframe_list(FI_RANGE_FIRST, FI_RANGE_SF_LENGTH, len(fi_values), rng, fi_values=fi_values)
+        add_superframes(builder, c, signal, frames)
+        begin = FI_RANGE_START + 100 + slot * FI_RANGE_STAGGER
+        cycles = regular_cycles(begin - (begin % FI_RANGE_PERIOD) + slot, FI_RANGE_PERIOD, length // FI_RANGE_PERIOD)
+        play_signal(builder, c, signal, cycles, rng)
     return builder
 
 
@@ -878,10 +908,7 @@ def check_case(name, builder, result):
     if name == "backpressure":
         problems += check_backpressure(builder, result)
     if name == "fi_values":
-        decoded = {(report.data >> 52) & 0x3F for report in result.reports if report_type(report.data) == REPORT_FI}
-        missing = sorted(set(range(64)) - decoded)
-        if missing:
-            problems.append(f"FI values never decoded: {missing}")
+        problems += check_fi_values(builder, result)
     if name == "fi_meets_block" and meets(result) is None:
         problems.append("no FI report generated with a block report")
     if name == "tracking":
@@ -904,6 +931,29 @@ def check_case(name, builder, result):
         problems += check_long_carries(result)
     if name == "loss_saturation":
         problems += check_loss_saturation(builder, result)
+    return problems
+
+
+def check_fi_values(builder, result):
+    """Every value is decoded, every FI report gives the value that was sent, and each carrier across the range
+    gives at least two"""
+    problems = []
+    decoded = {}
+    for report in result.reports:
+        if report_type(report.data) != REPORT_FI:
+            continue
+        value = (report.data >> 52) & 0x3F
+        position = (report.data >> 28) & 0xFFFFFF
+        sent = builder.sent_values.get((report.carrier, position))
+        if value != sent:
+            problems.append(f"carrier {report.carrier} at {position} decodes FI {value}, sent {sent}")
+        decoded.setdefault(report.carrier, []).append(value)
+    missing = sorted(set(range(64)) - {value for values in decoded.values() for value in values})
+    if missing:
+        problems.append(f"FI values never decoded: {missing}")
+    for c in FI_RANGE_CARRIERS:
+        if len(decoded.get(c, ())) < 2:
+            problems.append(f"carrier {c} decodes only {len(decoded.get(c, ()))} FI values")
     return problems
 
 

@@ -93,6 +93,7 @@ class CaseBuilder:
         self.accesses = []
         self.busy = np.zeros(length, dtype=bool)
         self.expected = {}
+        self.sent_values = {}
         self.clean_until = length
         self.tuning = ""
         self.restarts = []
