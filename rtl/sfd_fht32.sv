@@ -1,4 +1,4 @@
-// FI Hadamard transform and decision
+// FI Hadamard transforms and decision
 
 module sfd_fht32 (
     input  logic        clk,
@@ -24,36 +24,43 @@ module sfd_fht32 (
     localparam logic [7:0] RESULT_COUNT = 8'd151;
 
     // Count the samples of a field
-    // Samples 0 to 31 are the chips, which arrive during the field, and samples 32 to 62 flush the transform at
-    // one a cycle. Sample 63 is idle.
-    logic [5:0] sample;
+    // Each chip brings three samples in consecutive cycles, one for each frequency hypothesis (0 for the bin centre,
+    // 1 and 2 for one third of a bin below and above it), and the index of a sample is its chip in bits 7 to 2 and
+    // its hypothesis in bits 1 and 0. Chips 0 to 31 arrive during the field, and chips 32 to 62 flush the transform
+    // at one sample a cycle. Chip 63 is idle.
+    logic [5:0] sample_chip;
+    logic [1:0] sample_hypothesis;
     logic flush;
     logic signed [22:0] stage_value [6];
     logic stage_valid [6];
-    logic [5:0] stage_index [6];
+    logic [7:0] stage_index [6];
 
-    assign flush = sample[5] & (sample[4:0] != 5'd31);
+    assign flush = sample_chip[5] & (sample_chip[4:0] != 5'd31);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            sample <= 6'd63;
+            sample_chip <= 6'd63;
+            sample_hypothesis <= 2'd0;
         end else if (field_start) begin
-            sample <= 6'd0;
+            sample_chip <= 6'd0;
+            sample_hypothesis <= 2'd0;
         end else if (stage_valid[0]) begin
-            sample <= sample + 6'd1;
+            sample_chip <= (sample_hypothesis == 2'd2) ? sample_chip + 6'd1 : sample_chip;
+            sample_hypothesis <= (sample_hypothesis == 2'd2) ? 2'd0 : sample_hypothesis + 2'd1;
         end
     end
 
     assign stage_value[0] = 23'(signed'(chip_value));
     assign stage_valid[0] = chip_valid | flush;
-    assign stage_index[0] = sample;
+    assign stage_index[0] = {sample_chip, sample_hypothesis};
 
     // Transform in five butterfly stages
-    // The stages pair samples 16, 8, 4, 2 and 1 apart, each in a delay line of that length. In the second half of
-    // each group a stage sends the sum on and keeps the difference, which it sends on in the next first half.
+    // The stages pair chips 16, 8, 4, 2 and 1 apart, each in a delay line of three samples a chip, so that each
+    // sample meets the sample of its own hypothesis. In the second half of each group a stage sends the sum on and
+    // keeps the difference, which it sends on in the next first half.
     for (genvar s = 1; s <= 5; s++) begin : stage
         localparam int WIDTH = 18 + s;
-        localparam int DEPTH = 1 << (5 - s);
+        localparam int DEPTH = 3 << (5 - s);
 
         logic signed [WIDTH-1:0] in_value;
         logic [DEPTH-1:0][WIDTH-1:0] line;
@@ -61,12 +68,12 @@ module sfd_fht32 (
         logic signed [WIDTH-1:0] difference;
         logic combine;
         logic signed [WIDTH-1:0] out_value;
-        logic [5:0] out_index;
+        logic [7:0] out_index;
         logic out_valid;
         logic stage_clock;
 
         assign in_value = stage_value[s - 1][WIDTH-1:0];
-        assign combine = stage_index[s - 1][5 - s];
+        assign combine = stage_index[s - 1][7 - s];
         assign total = line[0] + in_value;
         assign difference = line[0] - in_value;
 
@@ -87,7 +94,7 @@ module sfd_fht32 (
         always_ff @(posedge stage_clock) begin
             if (reset) begin
                 out_value <= '0;
-                out_index <= 6'd0;
+                out_index <= 8'd0;
             end else begin
                 out_value <= combine ? total : line[0];
                 out_index <= stage_index[s - 1];
@@ -108,11 +115,13 @@ module sfd_fht32 (
     end
 
     // Find the largest magnitude
-    // The last stage gives H[r] in row order as samples 31 to 62, so a later row replaces only a larger magnitude.
+    // The last stage gives H[r] in row order as chips 31 to 62, the three hypotheses of a row in turn, so a later
+    // sample replaces only a larger magnitude.
     logic signed [22:0] transform;
     logic [22:0] magnitude;
     logic [4:0] row;
     logic row_valid;
+    logic first;
     logic keep;
     logic best_clock;
     logic [22:0] best_magnitude;
@@ -121,9 +130,10 @@ module sfd_fht32 (
 
     assign transform = stage_value[5];
     assign magnitude = transform[22] ? 23'(-transform) : 23'(transform);
-    assign row = stage_index[5][4:0] + 5'd1;
-    assign row_valid = stage_valid[5] & (stage_index[5] >= 6'd31);
-    assign keep = row_valid & ((row == 5'd0) | (magnitude > best_magnitude));
+    assign row = stage_index[5][6:2] + 5'd1;
+    assign row_valid = stage_valid[5] & (stage_index[5][7:2] >= 6'd31);
+    assign first = (row == 5'd0) & (stage_index[5][1:0] == 2'd0);
+    assign keep = row_valid & (first | (magnitude > best_magnitude));
 
     sfd_clock_gate best_gate (
         .clk         (clk),
