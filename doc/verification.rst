@@ -84,7 +84,9 @@ Runs
    * - ``test=tracking``
      - lock, misses, lock loss and reacquisition
    * - ``test=fi_values``
-     - every FI value
+     - every FI value, from two carriers at the centres of bins -2 and +2, then three values from each of six carriers
+       that start one at a time across the searched range (-2.45, -1.5, -0.5, +0.7, +1.5 and +2.45 bins); the case
+       generator stops unless every FI report gives the value that was sent
    * - ``test=fi_meets_block``
      - an FI report and a block report generated in the same cycle
    * - ``test=registers``

@@ -82,7 +82,8 @@ as a tool problem), its `--release` verdict SIGNOFF FAIL on `rtl`, and its clock
 
 ## What is open
 
-No check of sign-off or of the own checks is open. These limits of the design, its flow and its records stand:
+At release 1.1 no check of sign-off or of the own checks is open. These limits of the design, its flow and its records
+stand:
 
 - The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.54 ns at slow
   on `s_axil_rdata[19]`), because each output arc has one delay table; the integration notes give the margins to add.
@@ -90,12 +91,14 @@ No check of sign-off or of the own checks is open. These limits of the design, i
   and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`, so the sign-off configuration leaves
   the kit's extra rules out, as sign-off does at a release over 10,000 cells. Extra decks 1, 2, 3 and 5 ran in the
   whole run of `639f4f1` and had no marker.
-- The design is about twice the 33,000 cells of the requirements: 73,559 cells at 9 lanes (the search controller alone
-  15,527), 11% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar (`make cells` on
-  commit `67e93fe`; 73,508 logic cells at sign-off). Its starting utilization in the frozen core is 52.9%, against the
-  planned 53%.
-- The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre, so a carrier between
-  two bins can be decoded wrongly (specification, section Format indicator).
+- The design is about twice the 33,000 cells of the requirements. Release 1.1 has 73,559 cells at 9 lanes (the search
+  controller alone 15,527), 11% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar
+  (`make cells` on commit `67e93fe`; 73,508 logic cells at sign-off), at a starting utilization of 52.9% in the frozen
+  core, against the planned 53%.
+- The FI unit now tests three frequency hypotheses, so that a carrier anywhere in the searched range has its FI decoded
+  (specification, section Format indicator). This RTL change after release 1.1 takes synthesis to 79,481 cells and
+  the starting utilization in the frozen core to 56.3%, above the 53% that the floorplan check allows, and no stage
+  after the floorplan has been run on it.
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
   random runs agree.
 - No whole run of a commit after `103e874` has been made. The ECO fix of `beb1136` ran from the eco stage on a copy of
