@@ -82,7 +82,8 @@ as a tool problem), its `--release` verdict SIGNOFF FAIL on `rtl`, and its clock
 
 ## What is open
 
-No check of sign-off or of the own checks is open. These limits of the design, its flow and its records stand:
+At release 1.1 no check of sign-off or of the own checks is open. These limits of the design, its flow and its records
+stand:
 
 - The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.54 ns at slow
   on `s_axil_rdata[19]`), because each output arc has one delay table; the integration notes give the margins to add.
@@ -94,8 +95,6 @@ No check of sign-off or of the own checks is open. These limits of the design, i
   15,527), 11% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar (`make cells` on
   commit `67e93fe`; 73,508 logic cells at sign-off). Its starting utilization in the frozen core is 52.9%, against the
   planned 53%.
-- The FI decision needs the carrier within about a quarter of a frequency bin of the bin centre, so a carrier between
-  two bins can be decoded wrongly (specification, section Format indicator).
 - The SOSF and the FI field are sequences of the project's own, not those of ETSI EN 302 307-2 (DVB-S2X), Annex E
   (specification, sections Reference sequence and Coding).
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
