@@ -61,10 +61,12 @@ foreach inst [$floorplan_block getInsts] {
 set start_utilization [expr {$start_area / ($core_width * $core_height)}]
 if {[[$floorplan_block getCoreArea] xMax] != [$core xMax] || [[$floorplan_block getCoreArea] yMax] != [$core yMax]} {
     miss "the core differs from the floorplan stage's"
-} elseif {$start_utilization > $utilization} {
-    miss [format "starting utilization %.3f, above the planned %.2f" $start_utilization $utilization]
+} elseif {$start_utilization > $utilization_ceiling} {
+    miss [format "starting utilization %.3f, above the ceiling %.3f (%.2f planned at the freeze)" $start_utilization \
+        $utilization_ceiling $utilization]
 } else {
-    pass [format "starting utilization %.3f" $start_utilization]
+    pass [format "starting utilization %.3f, ceiling %.3f (%.2f planned at the freeze)" $start_utilization \
+        $utilization_ceiling $utilization]
 }
 
 # SRAMs by bank
