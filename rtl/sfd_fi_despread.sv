@@ -504,7 +504,7 @@ module sfd_fi_despread (
     );
 
     always_ff @(posedge sum_clock) begin
-        sum <= (step[3] ? 30'sd0 : sum) + projection;
+        sum <= step[3] ? projection : sum + projection;
         sum_cross <= step[3] ? projection_cross : projection_cross - sum_cross;
     end
 

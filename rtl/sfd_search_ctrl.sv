@@ -812,9 +812,11 @@ module sfd_search_ctrl #(
         end
 
         // Step the first offset and register its loss range, and whether the last word is written
-        // The last offset is the first plus 449, so q + 719 - 4W is negative when the job is complete.
+        // The last offset is the first plus 449, so q + 719 - 4W is negative when the job is complete. Both sums
+        // are formed from the register, so the write only selects one.
         assign first_kept = write_hit[c] ? fi_first_offset[c] - 24'd4 : fi_first_offset[c];
-        assign last_kept = first_kept + (FIELD_LAST - FIELD_FIRST);
+        assign last_kept = write_hit[c] ? fi_first_offset[c] + (FIELD_LAST - FIELD_FIRST - 24'd4)
+                                        : fi_first_offset[c] + (FIELD_LAST - FIELD_FIRST);
 
         always_ff @(posedge clk) begin
             if (reset) begin
