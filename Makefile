@@ -136,9 +136,11 @@ stage-final: stage-settle
 	        -rd seal_file="" -rd out_file=$(FINAL)/meghna_sfd.gds -rd tech_file=$(FINAL)/klayout.lyt \
 	        -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 
-# Hand-off views: timing models for each corner in a session of its own, the abstract and the netlist
+# Hand-off views: timing models for each corner in a session of its own, the abstract, the netlist, and the SDC with
+# the clock arrivals of both corners, which the fast session writes
 stage-views: stage-final
-	$(call stage,views,$(FINAL)/meghna_sfd.odb flow/views.tcl flow/settings.tcl $(SDC),$(BUILD_DIR)/views/meghna_sfd_fast.lib, \
+	$(call stage,views,$(FINAL)/meghna_sfd.odb flow/views.tcl flow/settings.tcl $(SDC),$(BUILD_DIR)/views/meghna_sfd_func.sdc, \
+	    rm -f $(BUILD_DIR)/views/clock_arrival_*.txt $(BUILD_DIR)/views/*.sdc && \
 	    VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
 layout: stage-final stage-views
@@ -238,13 +240,37 @@ clock-report-fault: stage-final
 # Hand-off readings: the pin table of the abstract (RUN names the run in the generated file), and the views read
 # back under a small top at each corner, one session a corner
 RUN ?= this build
-.PHONY: pin-table read-views
+.PHONY: pin-table read-views read-views-fault
 pin-table: stage-views
 	$(PYTHON) scripts/pin_table.py --build $(BUILD_DIR) --run "$(RUN)" --out doc/pins.rst
 
 read-views: stage-views
 	BUILD_DIR=$(BUILD_DIR) VIEW_CORNER=slow $(OPENROAD) scripts/read_views.tcl | tee $(BUILD_DIR)/views/read_slow.log
 	BUILD_DIR=$(BUILD_DIR) VIEW_CORNER=fast $(OPENROAD) scripts/read_views.tcl | tee $(BUILD_DIR)/views/read_fast.log
+
+# The reading must fail on the functional SDC and its common part as the checkout holds them, and on the hand-off
+# SDC with a source of the sign-off helper
+READ_FAULT = $(BUILD_DIR)/read_views_fault
+read-views-fault: stage-views
+	@mkdir -p $(READ_FAULT)/helper
+	@if BUILD_DIR=$(BUILD_DIR) VIEW_CORNER=slow READ_VIEWS_DIR=$(READ_FAULT)/pair \
+	        READ_VIEWS_SDC="constraints/meghna_sfd_func.sdc constraints/meghna_sfd_common.sdc" \
+	        $(OPENROAD) scripts/read_views.tcl > $(READ_FAULT)/pair.log 2>&1; then \
+	    cat $(READ_FAULT)/pair.log; echo "read-views-fault: FAILED, the checkout's pair of files read on its own"; exit 1; \
+	fi
+	@grep "read_views: FAIL" $(READ_FAULT)/pair.log
+	@grep -q 'FAIL.*couldn.t read file "constraints/meghna_sfd_common.sdc"' $(READ_FAULT)/pair.log || \
+	    { echo "read-views-fault: FAILED, the pair did not fail on its common part"; exit 1; }
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(BUILD_DIR)/views/meghna_sfd_func.sdc; } > $(READ_FAULT)/helper/meghna_sfd_func.sdc
+	@if BUILD_DIR=$(BUILD_DIR) VIEW_CORNER=slow READ_VIEWS_DIR=$(READ_FAULT)/helper \
+	        READ_VIEWS_SDC=$(READ_FAULT)/helper/meghna_sfd_func.sdc \
+	        $(OPENROAD) scripts/read_views.tcl > $(READ_FAULT)/helper.log 2>&1; then \
+	    cat $(READ_FAULT)/helper.log; echo "read-views-fault: FAILED, the SDC with the helper read on its own"; exit 1; \
+	fi
+	@grep "read_views: FAIL" $(READ_FAULT)/helper.log
+	@grep -q "FAIL.*sources /opt/signoff/sdc.tcl, which is outside its folder" $(READ_FAULT)/helper.log || \
+	    { echo "read-views-fault: FAILED, the SDC with the helper did not fail on its source"; exit 1; }
+	@echo "read-views-fault: PASS, the reading rejects the checkout's pair of files and a source of the sign-off helper"
 
 # Two builds of one commit at one thread count compared stage by stage, by content (cells, nets and the DEF) and
 # by bytes: make compare-builds OTHER=path/to/other/build. It fails on the first stage whose content differs.

@@ -11,8 +11,8 @@ the specification.
 
 The hand-off views named here are those of release 1.1, the whole run of ``103e874`` (Back end to GDS, section Whole
 run of 103e874): ``meghna_sfd.gds``, the abstract ``meghna_sfd.lef``, the timing models ``meghna_sfd_slow.lib`` and
-``meghna_sfd_fast.lib``, the netlist ``meghna_sfd.v`` and the functional constraints ``meghna_sfd_func.sdc`` with
-``meghna_sfd_common.sdc``. That run is signed off. Its outline, pins and supply straps come from floorplan and power
+``meghna_sfd_fast.lib``, the netlist ``meghna_sfd.v`` and the functional constraints (section Functional
+constraints). That run is signed off. Its outline, pins and supply straps come from floorplan and power
 grid scripts that have not changed since the whole run of ``72c0d18`` (same section title), so the tables of those
 still hold. The other tables that name ``72c0d18`` give that run's figures. The static IR drop, the insertion delays
 and the models' margins are those of ``103e874``.
@@ -357,6 +357,41 @@ first buffer near the pin when the wire beyond it is long. The inputs ``s_axil_w
 are not read, since no register has a writable bit above bit 23. In functional use ``scan_mode`` and ``scan_en`` must be
 0. Note that ``scan_in[0]`` and ``scan_out[0]`` serve a chain of ``axi_clk`` registers, although the constraints time
 them against ``clk``, which is synchronous to it.
+
+Functional constraints
+----------------------
+
+You read the block's functional constraints from one file, ``meghna_sfd_func.sdc`` in the views. It needs no file of
+the block's repository and no sign-off script, so you can copy it anywhere and re-time the block from the netlist and
+the SPEF. It holds the clocks and their uncertainties, the case analysis of ``scan_mode`` and ``scan_en``, the drivers,
+loads and 5% derates of the boundary, the port budgets above and the bounds of the reset ports.
+
+Every budget counts from the mean clock arrival at the block's registers. The file therefore carries a table with the
+arrival of each clock at the register nearest its mean, early and late, at the slow and the fast corner, which the
+views stage measures on the final database and parasitics of each corner. This is the register that the block's
+sign-off counts the budgets from. Each port delay is written as a plain number against the clock, the budget plus the
+arrival at an input and the budget less the arrival at an output, late for a maximum delay and early for a minimum
+one. On the block's own netlist these delays give the same port slacks as the block's sign-off constraints.
+
+The file times the slow corner unless you name the corner before you read it:
+
+.. code-block:: tcl
+
+   set meghna_sfd_corner fast
+   read_sdc meghna_sfd_func.sdc
+
+Any other name than ``slow`` or ``fast`` stops the reading with an error. Since the delays are fixed numbers, time one
+corner in a session and read the file there with that corner's name, as the block's sign-off did. The views carry no
+shift-mode constraints. Their budgets are given in section Port budgets.
+
+``make read-views`` copies the file alone into a new folder under the build, reads it from there at each corner and
+refuses any file that it would source from elsewhere. It then compares the port slacks on the final netlist and that
+corner's parasitics with those of the block's own constraints, and fails on a difference above 1 ps.
+``make read-views-fault`` shows that the reading fails on the pair of files that the views of release 1.1 carry
+(``meghna_sfd_func.sdc`` with ``meghna_sfd_common.sdc``). That pair sources its common part by a path of the block's
+checkout and the sign-off script by an absolute path, so it reads only inside the checkout. No whole run has yet
+written the single file. On a trial database after clock tree synthesis, with estimated parasitics, its slacks matched
+those of the block's constraints to within 0.1 ps at every port at both corners.
 
 Timing models
 -------------

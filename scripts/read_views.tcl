@@ -16,30 +16,56 @@ set repository [pwd]
 file mkdir $work_dir
 set misses {}
 
+# The hand-off SDC, or for the fault check the files that READ_VIEWS_SDC names
+set handoff_files [list $view_dir/meghna_sfd_func.sdc]
+if {[info exists ::env(READ_VIEWS_SDC)]} {
+    set handoff_files [lmap path $::env(READ_VIEWS_SDC) {file normalize $path}]
+}
+
 proc miss {message} {
     global misses
     lappend misses $message
     puts "MISS $message"
 }
 
-# Hand-off constraints without the ports' driving cells, as the timing models were written. The SDC is read
-# before any clock is propagated, so every port budget counts from the clock edge at the block's clock port
-# in both sessions, and the two sessions compare like for like.
-proc read_constraints {} {
-    global view_dir work_dir repository
-    rename set_driving_cell set_driving_cell_of_sdc
-    proc set_driving_cell {args} {}
-    # The SDC sources its common part by a path from the checkout, so the session reads both copies of the
-    # views from a folder of the same shape.
-    file mkdir $work_dir/constraints
-    foreach name {meghna_sfd_func.sdc meghna_sfd_common.sdc} {
-        file copy -force $view_dir/$name $work_dir/constraints/$name
+# Hand-off constraints, read as the chip reads them: copied alone into a fresh folder, with the corner set, and
+# read from there. A source of any file outside that folder is refused, so that the reading fails where the
+# chip's would. Without drivers, the ports are timed as the timing models were written.
+proc read_handoff {drivers} {
+    global corner side work_dir repository handoff_files handoff_folder
+    set handoff_folder [file normalize $work_dir/handoff_${side}_$corner]
+    file delete -force $handoff_folder
+    file mkdir $handoff_folder
+    foreach path $handoff_files {
+        file copy $path $handoff_folder
     }
-    cd $work_dir
-    read_sdc constraints/meghna_sfd_func.sdc
+    rename ::source ::source_of_tcl
+    proc ::source {args} {
+        set path [file normalize [lindex $args end]]
+        if {[string first $::handoff_folder/ $path] != 0} {
+            error "the hand-off SDC sources $path, which is outside its folder"
+        }
+        uplevel 1 [list ::source_of_tcl {*}$args]
+    }
+    if {!$drivers} {
+        rename set_driving_cell set_driving_cell_of_sdc
+        proc set_driving_cell {args} {}
+    }
+    puts "Hand-off SDC at $corner from $handoff_folder: [join [lmap path $handoff_files {file tail $path}] {, }]"
+    set ::meghna_sfd_corner $corner
+    cd $handoff_folder
+    set failed [catch {read_sdc meghna_sfd_func.sdc} message]
     cd $repository
-    rename set_driving_cell {}
-    rename set_driving_cell_of_sdc set_driving_cell
+    rename ::source {}
+    rename ::source_of_tcl ::source
+    if {!$drivers} {
+        rename set_driving_cell {}
+        rename set_driving_cell_of_sdc set_driving_cell
+    }
+    if {$failed} {
+        puts "read_views: FAIL at $corner, the hand-off SDC does not read from a folder of its own: $message"
+        exit 1
+    }
 }
 
 # Setup and hold slack of every data port, and the latest and earliest arrival at each output. A port that
@@ -83,20 +109,40 @@ proc write_figures {path figures} {
     close $channel
 }
 
-# Block side: the final netlist with the corner's extracted parasitics
-if {$side eq "block"} {
-    puts "Block timing at $corner from $build_dir/final"
+# Block side: the final netlist with the corner's extracted parasitics, timed with the hand-off SDC without
+# drivers (block), with them (handoff), or with the project's SDC as sign-off reads it (project)
+if {$side in {block handoff project}} {
+    puts "Block timing at $corner from $build_dir/final, $side constraints"
     define_corners $corner
     foreach library [set ${corner}_libraries] {
         read_liberty -corner $corner $library
     }
     read_db $build_dir/final/meghna_sfd.odb
     read_spef -corner $corner $build_dir/final/meghna_sfd.$corner.spef
-    read_constraints
+    if {$side eq "project"} {
+        set ::clock_tree_built 1
+        read_sdc constraints/meghna_sfd_func.sdc
+    } else {
+        read_handoff [expr {$side eq "handoff"}]
+    }
     set_propagated_clock [all_clocks]
-    write_figures $work_dir/block_$corner.txt [port_figures]
-    puts "Block figures in $work_dir/block_$corner.txt"
+    write_figures $work_dir/${side}_$corner.txt [port_figures]
+    puts "Block figures in $work_dir/${side}_$corner.txt"
     exit 0
+}
+
+proc block_figures {block_side} {
+    global corner work_dir
+    set ::env(READ_VIEWS_SIDE) $block_side
+    set ::env(READ_VIEWS_DIR) $work_dir
+    exec openroad -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+    set figures {}
+    set channel [open $work_dir/${block_side}_$corner.txt]
+    while {[gets $channel line] >= 0} {
+        dict set figures [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+    return $figures
 }
 
 # Technology, cells and the abstract, as the chip reads them
@@ -197,22 +243,14 @@ set without_arcs [lmap bit $bits {
 }]
 puts "Ports with arcs: [expr {[llength $bits] - [llength $without_arcs]}] of [llength $bits]"
 
-# Port timing of the model, the block's own constraints counted from the clock port
-read_constraints
+# Port timing of the model with the hand-off SDC
+read_handoff 0
 set_propagated_clock [all_clocks]
 set model [port_figures]
 write_figures $work_dir/model_$corner.txt $model
 
 # Block timing in a session of its own, on the final netlist and the corner's parasitics
-set ::env(READ_VIEWS_SIDE) block
-set ::env(READ_VIEWS_DIR) $work_dir
-exec openroad -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
-set block {}
-set channel [open $work_dir/block_$corner.txt]
-while {[gets $channel line] >= 0} {
-    dict set block [lindex $line 0] [lrange $line 1 end]
-}
-close $channel
+set block [block_figures block]
 
 # Ports without arcs, and whether the block times any path through them
 # Only these may have none: the test inputs that the functional constraints hold at 0, the outputs that the
@@ -290,7 +328,7 @@ proc worst {values index side} {
 }
 
 puts ""
-puts "Port timing at $corner with the block's budgets counted from the clock port (ns), model / block"
+puts "Port timing at $corner with the hand-off SDC without drivers (ns), model / block"
 set header [format "%-15s %-7s %5s  %-15s  %-15s  %-15s  %-15s  %s" interface clock ports "setup slack" \
     "hold slack" "latest output" "earliest output" "model optimistic by"]
 puts $header
@@ -338,9 +376,63 @@ set hold_worst [tcl::mathfunc::max {*}[lmap {name values} $optimism {lindex $val
 puts [format "The model is optimistic against the block by up to %.3f ns in setup and %.3f ns in hold at $corner" \
     $setup_worst $hold_worst]
 
-# Verdict on pins and arcs
+# Hand-off SDC against the project's, both with drivers as sign-off times the block, on the final netlist
+# The hand-off delays count from the same register arrivals as the project's reference pins, so every slack must
+# agree to within the rounding of the arrivals.
+set handoff [block_figures handoff]
+set project [block_figures project]
+set tolerance 0.001
+puts ""
+puts "Port slack at $corner on the final netlist with drivers (ns), hand-off SDC / project SDC"
+puts [format "%-15s %-7s %5s  %-17s  %-17s  %s" interface clock ports "setup slack" "hold slack" \
+    "largest difference"]
+set apart 0.0
+foreach {interface clock patterns} $interfaces {
+    set names {}
+    foreach pattern $patterns {
+        foreach name [dict keys $project] {
+            if {[string match $pattern $name] && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    set largest {setup 0.0 hold 0.0}
+    foreach name $names {
+        foreach index {1 2} check {setup hold} {
+            set ours [lindex [dict get $handoff $name] $index]
+            set theirs [lindex [dict get $project $name] $index]
+            if {[number $ours] != [number $theirs]} {
+                miss "port $name: $check slack $ours with the hand-off SDC, $theirs with the project's"
+                continue
+            }
+            if {![number $ours]} {
+                continue
+            }
+            set difference [expr {$ours - $theirs}]
+            if {abs($difference) > $tolerance} {
+                miss "port $name: $check slack $ours with the hand-off SDC, $theirs with the project's"
+            }
+            if {abs($difference) > abs([dict get $largest $check])} {
+                dict set largest $check $difference
+            }
+            set apart [expr {max($apart, abs($difference))}]
+        }
+    }
+    set handoff_values [lmap name $names {lrange [dict get $handoff $name] 1 end}]
+    set project_values [lmap name $names {lrange [dict get $project $name] 1 end}]
+    set columns {}
+    foreach index {0 1} {
+        lappend columns "[worst $handoff_values $index min] / [worst $project_values $index min]"
+    }
+    puts [format "%-15s %-7s %5d  %-17s  %-17s  setup %.4f, hold %.4f" $interface $clock [llength $names] \
+        {*}$columns [dict get $largest setup] [dict get $largest hold]]
+}
+puts [format "The hand-off SDC gives the project's port slacks to within %.4f ns at $corner" $apart]
+
+# Verdict on pins, arcs and the hand-off SDC
 if {[llength $misses] > 0} {
     puts "read_views: FAIL at $corner, [llength $misses] misses"
     exit 1
 }
-puts "read_views: PASS at $corner, every port has a pin in the abstract and arcs in the timing model"
+puts "read_views: PASS at $corner, every port has a pin in the abstract and arcs in the timing model, and the\
+    hand-off SDC reads on its own and gives the project's port slacks"
