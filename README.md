@@ -91,10 +91,15 @@ stand:
   and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`, so the sign-off configuration leaves
   the kit's extra rules out, as sign-off does at a release over 10,000 cells. Extra decks 1, 2, 3 and 5 ran in the
   whole run of `639f4f1` and had no marker.
-- The design is about twice the 33,000 cells of the requirements: 73,559 cells at 9 lanes (the search controller alone
-  15,527), 11% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar (`make cells` on
-  commit `67e93fe`; 73,508 logic cells at sign-off). Its starting utilization in the frozen core is 52.9%, against the
-  planned 53%.
+- The design is about two and a half times the 33,000 cells of the requirements: 82,161 cells at 9 lanes (the search
+  controller alone 18,123), 24% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar
+  of 99,000 (synthesis of `ae5417a`). The repairs after release 1.1 take the starting utilization in the frozen core
+  from 52.9% to 57.5%, above the 53% that fixed the outline at the freeze; the outline stays as frozen and the
+  floorplan check holds the utilization at or below 58% (specification, section Changes after the freeze).
+- Mutant 13 of sign-off's default draw (the test enable of the FI despreader's soft-chip clock gate stuck at 1)
+  survives: with the gate always open the soft-chip register loads in cycles in which the transform does not take it,
+  which no output shows, so no test can catch it. This rests on reading the RTL; sign-off's proof did not decide it
+  within its time. 29 of 30 and 20 of 20 are caught.
 - The SOSF and the FI field are sequences of the project's own, not those of ETSI EN 302 307-2 (DVB-S2X), Annex E
   (specification, sections Reference sequence and Coding).
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
@@ -132,7 +137,7 @@ Make `build/` a link to a roomy folder first if you like; every result goes ther
 | `make stage-stitch`, `stage-cts`, `stage-grt`, `stage-route`, `stage-eco`, `stage-settle`, `stage-final`, `stage-views` | one back-end stage and those before it |
 | `make scan-shift`, `four-state`, `netlist-latency`, `fanout-report`, `clock-report` | an own check on the final design; each has a `-fault` target that must see it fail |
 | `make compare-builds OTHER=DIR` | compares this build with another build of the same commit, stage by stage, by cells, nets and DEF, and by bytes |
-| `make pin-table RUN="name"`, `make read-views` | the generated pin table `doc/pins.rst` from the abstract, and the one-time reading of the hand-off views under a small top at each corner |
+| `make pin-table RUN="name"`, `make read-views`, `make read-views-fault` | the generated pin table `doc/pins.rst` from the abstract; the reading of the hand-off views under a small top at each corner, with the hand-off SDC copied alone into a folder of its own and its port slacks compared with the project's SDC; and that reading's planted faults (the checkout's pair of SDC files, and a source of the sign-off helper) |
 
 Stages rerun when the content of their inputs changes, and each saves a database under `build/STAGE/`. `THREADS`
 pins the thread count (default 4); `BUILD_DIR` puts a build elsewhere.
@@ -170,7 +175,7 @@ The final stage reports timing from the same scaled extraction.
 | parasitics | `final/meghna_sfd.spef`, and `.slow.spef`, `.fast.spef` with the corner's capacitance scale | OpenRCX with the kit's rules |
 | abstract | `views/meghna_sfd.lef` | pins with their antenna gate and diffusion areas, supply pins on TopMetal1, obstructions on the layers in use |
 | timing models | `views/meghna_sfd_slow.lib`, `views/meghna_sfd_fast.lib` | each written in a session with only its corner loaded, from the functional constraints without the ports' driving cells |
-| constraints | `views/meghna_sfd_func.sdc`, `views/meghna_sfd_common.sdc` | functional mode |
+| constraints | `views/meghna_sfd_func.sdc` | functional mode in one file that reads on its own, with the clock arrivals of the slow and fast corners; set `meghna_sfd_corner` before you read it (integration notes, section Functional constraints) |
 | latency and fanout report | `final/latency.rpt`, `final/fanout.rpt` | from `make netlist-latency` and `make fanout-report` |
 
 ## Documents
