@@ -491,10 +491,22 @@ module sfd_fi_despread (
         .gated_clock (projection_clock)
     );
 
+    // Each product is taken in two parts, the low 7 bits of the turned part (unsigned) and its high 6 bits
+    // (signed), so that each multiplier adds half the rows; the sum step adds the parts.
+    logic signed [26:0] projection_low;
+    logic signed [24:0] projection_high;
+    logic signed [26:0] projection_cross_low;
+    logic signed [24:0] projection_cross_high;
+
     always_ff @(posedge projection_clock) begin
-        projection <= turned * reference;
-        projection_cross <= turned * reference_cross;
+        projection_low <= $signed({1'b0, turned[6:0]}) * reference;
+        projection_high <= $signed(turned[12:7]) * reference;
+        projection_cross_low <= $signed({1'b0, turned[6:0]}) * reference_cross;
+        projection_cross_high <= $signed(turned[12:7]) * reference_cross;
     end
+
+    assign projection = 30'(projection_high) * 30'sd128 + 30'(projection_low);
+    assign projection_cross = 30'(projection_cross_high) * 30'sd128 + 30'(projection_cross_low);
 
     sfd_clock_gate sum_gate (
         .clk         (clk),

@@ -1064,9 +1064,11 @@ module sfd_search_ctrl #(
     logic [21:0] start_count;
     logic        start_was_block;
 
+    // The gate opens in every cycle in which a job could start, from registers alone, and the late start signal
+    // selects the load at the registers, whose clock comes later than the gate's.
     sfd_clock_gate descriptor_clock_gate (
         .clk         (clk),
-        .enable      (start_any | reset),
+        .enable      (can_start | reset),
         .test_enable (scan_enable),
         .gated_clock (descriptor_clock)
     );
@@ -1078,17 +1080,19 @@ module sfd_search_ctrl #(
     always_ff @(posedge descriptor_clock) begin
         if (reset) begin
             job_carrier <= 3'd0;
-        end else begin
+        end else if (start_any) begin
             job_carrier <= start_carrier;
         end
     end
 
     always_ff @(posedge descriptor_clock) begin
-        job_tracking <= start_track;
-        start_sosf_index <= sosf_index;
-        start_offset <= start_fi ? fi_start_offset : chosen_offset;
-        start_count <= start_fi ? fi_start_count : chosen_count;
-        start_was_block <= !start_fi;
+        if (reset || start_any) begin
+            job_tracking <= start_track;
+            start_sosf_index <= sosf_index;
+            start_offset <= start_fi ? fi_start_offset : chosen_offset;
+            start_count <= start_fi ? fi_start_count : chosen_count;
+            start_was_block <= !start_fi;
+        end
     end
 
     assign job_sosf_index = start_sosf_index[job_carrier];
