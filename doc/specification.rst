@@ -740,9 +740,15 @@ runs of the bench. The outline stays as frozen.
 
 The changes up to ``67e93fe`` took synthesis to 73,559 standard cells without its buffers (11,107 flip-flops) and
 1,110,948 um2, against 72,959 and 1,106,035 um2 at the freeze, and the floorplan stage counted 1,203,267 um2 of
-standard cells, a starting utilization of 52.9% in the frozen core. With every change in the table, synthesis
-gives 82,161 standard cells without its buffers (12,949 flip-flops) and 1,265,832 um2: the FI despreader grows from
-5,424 to 10,125 cells and the FI transform from 2,809 to 4,080 for the three hypotheses, and the search controller from
-15,527 to 18,123 for the pending FI job of each carrier. The floorplan stage then counts 1,371,527 um2 of standard
-cells, a starting utilization of 57.5% in the frozen core, above the 53% that fixed the outline. The floorplan check
-holds it at or below a ceiling of 58%.
+standard cells, a starting utilization of 52.9% in the frozen core. With every change in the table and the two
+restructurings below, synthesis gives 82,473 standard cells without its buffers (12,987 flip-flops) and 1,268,733 um2:
+the FI despreader grows from 5,424 to 10,374 cells and the FI transform from 2,809 to 4,080 for the three hypotheses,
+and the search controller from 15,527 to 18,151 for the pending FI job of each carrier. The floorplan stage then counts
+1,374,693 um2 of standard cells, a starting utilization of 57.6% in the frozen core, above the 53% that fixed the
+outline. The floorplan check holds it at or below a ceiling of 58%.
+
+Two restructurings for timing change no result: the FI despreader adds the first projection term after its select,
+and takes each projection product in two parts, of the low 7 and the high 6 bits of the turned part, which the sum step
+adds (``e48703e``, ``1f7018a``); the search controller forms each pending FI job's completion flag from two sums that
+the write selects, and opens the job descriptor's clock gate on every cycle in which a job could start, with the start
+selecting the load (``e48703e``, ``1f7018a``).

@@ -21,7 +21,7 @@ set clock_gate sg13g2_slgcp_1
 set die_width 4298.40
 set die_height 865.62
 set utilization 0.53
-# The repairs after release 1.1 (specification, Changes after the freeze) fill the same core to 0.575; the floorplan
+# The repairs after release 1.1 (specification, Changes after the freeze) fill the same core to 0.576; the floorplan
 # check holds the design at or below this ceiling, so that growth beyond it needs a new decision.
 set utilization_ceiling 0.58
 set site_width 0.48

@@ -257,3 +257,39 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - the same databases as the whole run
+   * - `Repairs after release 1.1 <backend.rst>`_, placement
+     - ``2a71304``, 8 threads, a build of its own
+     - cloning
+     - -0.062
+     - -0.098
+     - -0.738
+     - not recorded
+     -
+     - 82,050 cells; 57.5% at the floorplan
+   * - `Repairs after release 1.1 <backend.rst>`_, placement
+     - ``e48703e``, 8 threads
+     - cloning
+     - -0.358
+     - -1.219
+     - -0.745
+     - not recorded
+     -
+     - 57.5% at the floorplan
+   * - `Repairs after release 1.1 <backend.rst>`_, whole run, stopped
+     - ``ae5417a``: clean checkout, ``make signoff THREADS=8 RECORD=1``
+     - global routing (stopped in detailed routing)
+     - -0.558
+     - -4.781
+     - +0.099
+     - 0
+     -
+     - 82,161 cells; 57.5% at the floorplan
+   * - `Repairs after release 1.1 <backend.rst>`_, whole run
+     - ``1f7018a``: clean checkout, ``make signoff THREADS=8 RECORD=1``
+     - global routing when recorded
+     - -0.279
+     - -2.722
+     - +0.082
+     - 0
+     -
+     - 82,473 cells; 57.6% at the floorplan

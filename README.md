@@ -14,17 +14,33 @@ rows along the long edges, the logic band between them, and the signal wires ove
 
 ## Status
 
-The design is **signed off** at commit `103e874`. The closing run is the whole run of that commit: `make signoff
+The RTL at the head of the repository is **not signed off**. It carries five repairs of release 1.1 and a hand-off SDC
+that reads on its own (specification, section Changes after the freeze):
+
+| repair | commit | test that failed before it |
+|---|---|---|
+| one pending FI job per carrier, so that a hit on one carrier no longer throws away another's FI | `9bcad09`, `9bc93f8` | `test=decisions`, and eight other bench runs against the mended model |
+| no result from a job whose carrier was disabled in any cycle from its start to its decision cycle | `9bcad09` | `test=decisions` |
+| no acquisition step on top of the tracking offset that a DETECT writes in the start cycle of the next block | `9bcad09` | `test=decisions` |
+| in scan mode the in-reset flag follows the reset port | `556b309` | the scan-mode phases of `test=core_reset` and `test=axi_reset` |
+| the FI decision tests three frequency hypotheses, so a carrier anywhere in the searched range is decoded | `0c28155` | the carriers between bins in `test=fi_values` |
+| the views stage writes `meghna_sfd_func.sdc` in one file with the clock arrivals of both corners | `bcd5337` | `make read-views-fault` on the checkout's pair of SDC files |
+
+On the RTL, every bench run passes at 9 and 10 lanes (16 of 16 sign-off bench items), coverage is 99.5% of lines and
+99.0% of branches, and 29 of 30 mutants and 20 of 20 in control logic are caught (sign-off `--only
+design,bench,coverage,mutants` on `ae5417a`). CI passed on `1f7018a`. The whole run of `1f7018a` (`make signoff
+THREADS=8 RECORD=1` from a clean checkout) had reached detailed routing when this was written, with -0.279 ns of setup
+(TNS -2.72 ns, hold +0.082 ns) after global routing, on paths from `rpt_ready` and into the search controller's offset
+loss flags (Back end to GDS, section Repairs after release 1.1). Its ECO stages, sign-off and own checks have not run;
+`runs/signoff.csv` and the figures below are still those of release 1.1.
+
+Release 1.1, commit `103e874`, is signed off. Its closing run is the whole run of that commit: `make signoff
 THREADS=8 RECORD=1` from a clean checkout with an empty build folder, every stage through the GDS, the hand-off views,
 the own checks and the full sign-off in both modes at the three corners, which wrote `runs/signoff.csv`. No stage was
 copied from another build. Its sign-off verdict is SIGNOFF PASS: 29 checks pass, none fails and none is pending.
 `frozen`, `rebuilt` and `levels` do not apply to this configuration, `record` only writes the figures, and `lock`
 found no locked limits beside the clean checkout (`signoff lock` beside them gives LOCK PASS). `--release` on the same
-build also gave SIGNOFF PASS. Every own check passes. Release 1.1 is that commit (below).
-
-Each ECO round now reads the extraction again after its repair and sizes cells on that view (Back end to GDS, section
-Extracted parasitics after repair). That took the last setup miss, -0.082 ns on the build of `d41060d` resumed with
-the ECO stages of `ecc151f`, to +0.137 ns in this run.
+build also gave SIGNOFF PASS. Every own check passes. The table below gives its figures.
 
 The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
@@ -91,10 +107,10 @@ stand:
   and had not ended after 3 hours in the whole runs of `613af55` and `639f4f1`, so the sign-off configuration leaves
   the kit's extra rules out, as sign-off does at a release over 10,000 cells. Extra decks 1, 2, 3 and 5 ran in the
   whole run of `639f4f1` and had no marker.
-- The design is about two and a half times the 33,000 cells of the requirements: 82,161 cells at 9 lanes (the search
-  controller alone 18,123), 24% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar
-  of 99,000 (synthesis of `ae5417a`). The repairs after release 1.1 take the starting utilization in the frozen core
-  from 52.9% to 57.5%, above the 53% that fixed the outline at the freeze; the outline stays as frozen and the
+- The design is about two and a half times the 33,000 cells of the requirements: 82,473 cells at 9 lanes (the search
+  controller alone 18,151), 24% over the limits' planned-size ceiling of 66,000 cells, within the sign-off's size bar
+  of 99,000 (synthesis of `1f7018a`). The repairs after release 1.1 take the starting utilization in the frozen core
+  from 52.9% to 57.6%, above the 53% that fixed the outline at the freeze; the outline stays as frozen and the
   floorplan check holds the utilization at or below 58% (specification, section Changes after the freeze).
 - Mutant 13 of sign-off's default draw (the test enable of the FI despreader's soft-chip clock gate stuck at 1)
   survives: with the gate always open the soft-chip register loads in cycles in which the transform does not take it,
@@ -104,8 +120,10 @@ stand:
   (specification, sections Reference sequence and Coding).
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
   random runs agree.
-- No whole run of a commit after `103e874` has been made. The ECO fix of `beb1136` ran from the eco stage on a copy of
-  the release's build, not from a clean checkout.
+- The repaired RTL is not signed off (Status). The whole run of `ae5417a` was stopped in detailed routing at -0.558 ns
+  after global routing; the whole run of `1f7018a` had not finished when this was written.
+- The bench's twelve runs take about 28 s of simulation together on an idle machine, against sign-off's 40 s; a loaded
+  machine has taken them to 39 s.
 
 ## Using the repository
 
