@@ -286,10 +286,10 @@ sign-off command writes it, and no file of the project edits it.
      - 82,161 cells; 57.5% at the floorplan
    * - `Repairs after release 1.1 <backend.rst>`_, whole run
      - ``1f7018a``: clean checkout, ``make signoff THREADS=8 RECORD=1``
-     - global routing when recorded
+     - eco round 1, stopped by GRT-0703 in setup repair; the figures are those of global routing
      - -0.279
      - -2.722
      - +0.082
      - 0
-     -
+     - 0
      - 82,473 cells; 57.6% at the floorplan

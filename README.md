@@ -29,10 +29,12 @@ that reads on its own (specification, section Changes after the freeze):
 On the RTL, every bench run passes at 9 and 10 lanes (16 of 16 sign-off bench items), coverage is 99.5% of lines and
 99.0% of branches, and 29 of 30 mutants and 20 of 20 in control logic are caught (sign-off `--only
 design,bench,coverage,mutants` on `ae5417a`). CI passed on `1f7018a`. The whole run of `1f7018a` (`make signoff
-THREADS=8 RECORD=1` from a clean checkout) had reached detailed routing when this was written, with -0.279 ns of setup
-(TNS -2.72 ns, hold +0.082 ns) after global routing, on paths from `rpt_ready` and into the search controller's offset
-loss flags (Back end to GDS, section Repairs after release 1.1). Its ECO stages, sign-off and own checks have not run;
-`runs/signoff.csv` and the figures below are still those of release 1.1.
+THREADS=8 RECORD=1` from a clean checkout) reached the eco stage: -0.279 ns of setup (TNS -2.72 ns, hold +0.082 ns)
+after global routing, no router or antenna violation after detailed routing, and -0.209 ns on the extraction. The first
+ECO round's clock tree repair took the register skew from 0.732 to 0.269 ns, and its setup repair then stopped on an
+OpenROAD error (`GRT-0703`, no routing segment connects to a pin position) at -0.744 ns (Back end to GDS, section
+Repairs after release 1.1). Its later stages, own checks and sign-off have not run; `runs/signoff.csv` and the figures
+below are still those of release 1.1.
 
 Release 1.1, commit `103e874`, is signed off. Its closing run is the whole run of that commit: `make signoff
 THREADS=8 RECORD=1` from a clean checkout with an empty build folder, every stage through the GDS, the hand-off views,
@@ -74,10 +76,11 @@ The kit's extra DRC decks are left out, as sign-off does at a release over 10,00
 
 Release 1.1 is commit `103e874`, and the whole run of that commit is its record (Back end to GDS, section Whole run of
 103e874). The repository names each release by its commit hash and carries no tag. `make signoff` from a clean
-checkout of `103e874` builds the release's databases. The commits after it change records, and `beb1136` fixes the ECO
-rounds' second reading of the extraction, where a changed net with a bracket in its name was read again from its old
-wire. Run with that fix on the release's build, the eco, settle and final stages gave the same databases, DEF and
-netlist, byte for byte (Back end to GDS, section Whole run of 103e874). No whole run of a later commit has been made.
+checkout of `103e874` builds the release's databases. The commits after it carry the repairs of the Status section
+and change records, and `beb1136` fixes the ECO rounds' second reading of the extraction, where a changed net with a
+bracket in its name was read again from its old wire. Run with that fix on the release's build, the eco, settle and
+final stages gave the same databases, DEF and netlist, byte for byte (Back end to GDS, section Whole run of 103e874).
+No whole run of a later commit has reached sign-off.
 
 | item | result |
 |---|---|
@@ -121,7 +124,7 @@ stand:
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
   random runs agree.
 - The repaired RTL is not signed off (Status). The whole run of `ae5417a` was stopped in detailed routing at -0.558 ns
-  after global routing; the whole run of `1f7018a` had not finished when this was written.
+  after global routing; the whole run of `1f7018a` ended in the first ECO round on `GRT-0703`, which was not traced.
 - The bench's twelve runs take about 28 s of simulation together on an idle machine, against sign-off's 40 s; a loaded
   machine has taken them to 39 s.
 
