@@ -124,7 +124,8 @@ stand:
 - `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
   random runs agree.
 - The repaired RTL is not signed off (Status). The whole run of `ae5417a` was stopped in detailed routing at -0.558 ns
-  after global routing; the whole run of `1f7018a` ended in the first ECO round on `GRT-0703`, which was not traced.
+  after global routing; the whole run of `1f7018a` ended in the first ECO round on `GRT-0703`, which
+  repeats on a copy of that build; its cause was not traced.
 - The bench's twelve runs take about 28 s of simulation together on an idle machine, against sign-off's 40 s; a loaded
   machine has taken them to 39 s.
 
