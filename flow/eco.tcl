@@ -26,9 +26,13 @@ set eco_sizing_only [expr {$eco_round == 3}]
 if {$eco_sizing_only} {
     set eco_setup_margin 0.15
 }
-set eco_setup_arguments [list -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes]
+# No round removes buffers. Removing one merges the global routes of its two nets, and on the whole run of 1f7018a
+# the first move of the first round's repair stopped with GRT-0703 (no segment reaches the pin position), as one of
+# those nets had no global route in the incremental session.
+set eco_setup_arguments [list -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
+    -skip_buffer_removal]
 if {$eco_sizing_only} {
-    lappend eco_setup_arguments -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    lappend eco_setup_arguments -skip_buffering -skip_gate_cloning
 }
 # A move that repair tries and takes back leaves its nets on placement estimates for the rest of the session. On
 # the settle round of the resumed build of ecc151f these read +0.140 ns where the extraction read -0.072 ns: the
