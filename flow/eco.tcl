@@ -370,14 +370,17 @@ proc buffer_long_wires {distance_limit buffer_cell} {
 remove_fillers
 
 # Timing with sign-off's parasitics
-set ::clock_tree_built 1
-read_sdc constraints/meghna_sfd_func.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
 # Placement estimates first, so that repair estimates each net that it changes from the placement rather
 # than leaving it without wires; the extracted parasitics then replace the estimates of every other net
 estimate_parasitics -placement
 read_corners $::env(ECO_PARASITICS)
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read,
+# so it is read once the extraction is in, as the final stage and sign-off read it. Read before, on the round 1
+# of 1f7018a it took a register 0.24 ns after the extracted mean.
+set ::clock_tree_built 1
+read_sdc constraints/meghna_sfd_func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
 set clean [report_eco before]
 # The clock tree as routed
 skew_report clk [skew_leaves clk]
