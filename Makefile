@@ -98,11 +98,15 @@ stage-route: stage-grt
 	$(call stage,route,$(BUILD_DIR)/grt/grt.odb flow/route.tcl $(OPEN),$(BUILD_DIR)/route/route.odb, \
 	    $(OPENROAD) flow/route.tcl)
 
-# Timing ECO on the routed design, from extracted parasitics, in two rounds
+# Timing ECO on the routed design, from extracted parasitics: the clock tree in round 0, then the data paths in two
+# rounds
 stage-eco: stage-route
 	$(call stage,eco,$(BUILD_DIR)/route/route.odb flow/extract.tcl flow/eco.tcl flow/skew.tcl flow/balance.tcl flow/fanout.tcl $(OPEN) $(SDC),$(BUILD_DIR)/eco/eco.odb, \
 	    EXTRACT_DATABASE=$(BUILD_DIR)/route/route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/route $(OPENROAD) flow/extract.tcl && \
-	    ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/route/route.odb ECO_PARASITICS=$(BUILD_DIR)/eco/route \
+	    ECO_ROUND=0 ECO_INPUT=$(BUILD_DIR)/route/route.odb ECO_PARASITICS=$(BUILD_DIR)/eco/route \
+	        ECO_OUTPUT=$(BUILD_DIR)/eco/round0.odb $(OPENROAD) flow/eco.tcl && \
+	    EXTRACT_DATABASE=$(BUILD_DIR)/eco/round0.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/round0 $(OPENROAD) flow/extract.tcl && \
+	    ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/eco/round0.odb ECO_PARASITICS=$(BUILD_DIR)/eco/round0 \
 	        ECO_OUTPUT=$(BUILD_DIR)/eco/round1.odb $(OPENROAD) flow/eco.tcl && \
 	    EXTRACT_DATABASE=$(BUILD_DIR)/eco/round1.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/round1 $(OPENROAD) flow/extract.tcl && \
 	    ECO_ROUND=2 ECO_INPUT=$(BUILD_DIR)/eco/round1.odb ECO_PARASITICS=$(BUILD_DIR)/eco/round1 \

@@ -23,6 +23,10 @@ set eco_setup_passes 10
 # buffered and cloned read +0.066 ns and came out at -0.051 ns once its nets were rerouted; this one changed 13 cells
 # and 37 nets on the same database, and sign-off's slack check read +0.054 ns.
 set eco_sizing_only [expr {$eco_round == 3}]
+# Round 0 repairs the clock tree only. On the whole run of 1f7018a one round repaired the tree (1,760 changes, skew
+# 0.732 to 0.269 ns) and then the data paths on placement estimates of the new clock nets: it reached -0.093 ns by
+# its estimates and -0.906 ns on the next extraction.
+set eco_clock_only [expr {$eco_round == 0}]
 if {$eco_sizing_only} {
     set eco_setup_margin 0.15
 }
@@ -48,10 +52,10 @@ set eco_hold_setup_room 1.0
 # A driver on a failing path whose load lies farther than this gets a buffer beside it
 set eco_wire_limit 150
 set eco_wire_buffer sg13g2_buf_4
-# Clock skew: the first round brings every leaf of the core clock into a window of this width, and every SRAM
-# clock's lead within the band of the advance. The own clock report allows 0.367 ns (5% of the period) and SRAM
-# leads of 0.7 +- 0.2 ns; the rest is left for the rerouted clock nets. A second round only reports the tree: on
-# the round-1 database of 72c0d18 its first insert_buffer after a leaf joined another net stopped with EST-0104.
+# Clock skew: round 0 brings every leaf of the core clock into a window of this width, and every SRAM clock's
+# lead within the band of the advance. The own clock report allows 0.367 ns (5% of the period) and SRAM leads of
+# 0.7 +- 0.2 ns; the rest is left for the rerouted clock nets. Later rounds only report the tree: on the database
+# of 72c0d18 after the tree's repair, a further insert_buffer after a leaf joined another net stopped with EST-0104.
 set eco_skew_width 0.28
 set eco_skew_passes 4
 set eco_sram_band 0.12
@@ -403,55 +407,56 @@ set signatures_before [net_signatures]
 
 # Repair
 global_route -start_incremental
-# The clock first, on the extracted wires, so that the data paths are repaired against the final tree
-if {$eco_round == 1} {
+# Round 0 repairs the clock tree alone and routes it, so that the data rounds repair against the extracted tree
+if {$eco_clock_only} {
     puts "ECO: [repair_clock_skew clk $eco_skew_width $eco_skew_passes $eco_sram_band] clock tree changes"
-}
-# Hold endpoints under the margin in this extraction whose setup has room get a delay cell at the pin. Once
-# repair has changed a net, repair_timing reads it from the estimator: in a second round on the run of d2fe3b2 it
-# took an SRAM data input to +0.070 ns of hold while the next extraction still read +0.035 ns.
-# The paths are read first, since a change to the netlist frees them.
-set hold_endpoints {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin}] -group_path_count 200 \
-        -endpoint_path_count 1] {
-    lappend hold_endpoints [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
-}
-set delayed 0
-foreach endpoint $hold_endpoints {
-    lassign $endpoint name hold
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    if {$setup eq "INF" || $setup < $eco_hold_setup_room} {
-        continue
+} else {
+    # Hold endpoints under the margin in this extraction whose setup has room get a delay cell at the pin. Once
+    # repair has changed a net, repair_timing reads it from the estimator: in a second round on the run of d2fe3b2 it
+    # took an SRAM data input to +0.070 ns of hold while the next extraction still read +0.035 ns.
+    # The paths are read first, since a change to the netlist frees them.
+    set hold_endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin}] -group_path_count 200 \
+            -endpoint_path_count 1] {
+        lappend hold_endpoints [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
     }
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco${eco_round}_hold_$delayed -net_name eco${eco_round}_hold_net_$delayed
-    puts [format "ECO: delay cell before %s, hold %.3f ns, setup %.3f ns" $name $hold $setup]
-    incr delayed
-}
-puts "ECO: $delayed delay cells at hold endpoints"
+    set delayed 0
+    foreach endpoint $hold_endpoints {
+        lassign $endpoint name hold
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        if {$setup eq "INF" || $setup < $eco_hold_setup_room} {
+            continue
+        }
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco${eco_round}_hold_$delayed -net_name eco${eco_round}_hold_net_$delayed
+        puts [format "ECO: delay cell before %s, hold %.3f ns, setup %.3f ns" $name $hold $setup]
+        incr delayed
+    }
+    puts "ECO: $delayed delay cells at hold endpoints"
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup {*}$eco_setup_arguments
-report_eco setup_repaired
-# Extraction still holds the old wire of a buffered net, so the repair that follows reads it pessimistically
-if {!$eco_sizing_only} {
-    buffer_long_wires $eco_wire_limit $eco_wire_buffer
-    report_eco long_wires_buffered
-}
-repair_timing -setup {*}$eco_setup_arguments
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-# Sizing on the extracted parasitics of the nets that repair left as they were
-for {set pass 1} {1} {incr pass} {
-    read_unchanged_parasitics $::env(ECO_PARASITICS) $signatures_before
-    report_eco extracted_again_$pass
-    if {$pass > $eco_extracted_passes || [sta::worst_slack_cmd max] >= $eco_setup_margin * 1e-9} {
-        break
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup {*}$eco_setup_arguments
+    report_eco setup_repaired
+    # Extraction still holds the old wire of a buffered net, so the repair that follows reads it pessimistically
+    if {!$eco_sizing_only} {
+        buffer_long_wires $eco_wire_limit $eco_wire_buffer
+        report_eco long_wires_buffered
     }
-    repair_timing -setup {*}$eco_extracted_arguments
+    repair_timing -setup {*}$eco_setup_arguments
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    # Sizing on the extracted parasitics of the nets that repair left as they were
+    for {set pass 1} {1} {incr pass} {
+        read_unchanged_parasitics $::env(ECO_PARASITICS) $signatures_before
+        report_eco extracted_again_$pass
+        if {$pass > $eco_extracted_passes || [sta::worst_slack_cmd max] >= $eco_setup_margin * 1e-9} {
+            break
+        }
+        repair_timing -setup {*}$eco_extracted_arguments
+    }
 }
 
 # Legalize only new and resized cells: the rest are locked in place
