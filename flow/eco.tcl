@@ -49,6 +49,12 @@ set eco_extracted_arguments [list -setup_margin $eco_setup_margin -repair_tns 10
 set eco_hold_buffer_percent 5
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_setup_room 1.0
+# Buffer chains on a path under the setup margin are removed while the hold slack through each keeps this room,
+# counting this delay for each removed buffer (a buf_1 at slow, rounded up). On round 0's database of the whole run
+# of 92dac45, 32 such buffers lay on the report unit's paths from rpt_ready, with 0.98 ns of hold slack; removing
+# them took the setup TNS from -1.18 to -0.81 ns.
+set eco_chain_hold_room 0.1
+set eco_chain_delay 0.15
 # A driver on a failing path whose load lies farther than this gets a buffer beside it
 set eco_wire_limit 150
 set eco_wire_buffer sg13g2_buf_4
@@ -369,6 +375,77 @@ proc buffer_long_wires {distance_limit buffer_cell} {
     puts "ECO: $inserted buffers beside drivers of long wires"
 }
 
+# Chains of buffers that setup repair strung on a side path
+# repair_timing strings single-load buffers on a path that had room, and they stay when the path later binds. Each
+# buffer whose one load is another buffer's input, or whose driver is another buffer, on a path under the setup
+# margin whose hold slack has room for every removed buffer's delay, is taken out at the database, and its loads join
+# its input net.
+proc remove_buffer_chains {setup_limit hold_room delay_each} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match *rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+            [$inst isDoNotTouch]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "SIGNAL" || [$input getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[llength [$output getBTerms]] > 0 || [llength [$input getBTerms]] > 0} {
+            continue
+        }
+        set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set driver ""
+        foreach term [$input getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        set load_buffer [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]
+        set driver_buffer [expr {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]}]
+        if {!$load_buffer && !$driver_buffer} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/X]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup eq "INF" || $hold eq "INF" || $setup >= $setup_limit} {
+            continue
+        }
+        lappend candidates [list $inst $hold]
+    }
+    # Each removal takes up to delay_each off the hold slack of the paths through the buffer: the slack is read again
+    # before each one, after the removals before it
+    set removed 0
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        lassign $candidate inst hold
+        set hold [get_property [get_pins [$inst getName]/A] slack_min]
+        if {$hold eq "INF" || $hold - $delay_each < $hold_room} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach term [$output getITerms] {
+            if {[$term getInst] ne $inst} {
+                $term disconnect
+                $term connect $input
+            }
+        }
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "ECO: $removed buffers of [llength $candidates] in chains removed"
+    return $removed
+}
+
 # Fill goes before any parasitics are read: removed later, it left the estimator's state inconsistent (EST-0104)
 # in a second round
 remove_fillers
@@ -407,10 +484,20 @@ set signatures_before [net_signatures]
 
 # Repair
 global_route -start_incremental
-# Round 0 repairs the clock tree alone and routes it, so that the data rounds repair against the extracted tree
+# Round 0 repairs the clock tree alone and routes it, so that the data rounds repair against the extracted tree.
+# Round 1 repairs what routing moved out of the window again: on the whole run of 92dac45 round 0 estimated 0.269 ns
+# and its routed tree read 0.402 ns, with a few leaves outside.
 if {$eco_clock_only} {
     puts "ECO: [repair_clock_skew clk $eco_skew_width $eco_skew_passes $eco_sram_band] clock tree changes"
 } else {
+    if {!$eco_sizing_only && [remove_buffer_chains $eco_setup_margin $eco_chain_hold_room $eco_chain_delay] > 0} {
+        estimate_parasitics -placement
+        read_unchanged_parasitics $::env(ECO_PARASITICS) $signatures_before
+        report_eco chains_removed
+    }
+    if {$eco_round == 1} {
+        puts "ECO: [repair_clock_skew clk $eco_skew_width $eco_skew_passes $eco_sram_band] clock tree changes"
+    }
     # Hold endpoints under the margin in this extraction whose setup has room get a delay cell at the pin. Once
     # repair has changed a net, repair_timing reads it from the estimator: in a second round on the run of d2fe3b2 it
     # took an SRAM data input to +0.070 ns of hold while the next extraction still read +0.035 ns.

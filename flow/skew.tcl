@@ -208,8 +208,12 @@ proc skew_pass {clock_name low high pass} {
             if {$joins != ($phase eq "join")} {
                 continue
             }
+            # A join before any delay cell of the session would stop the next buffer insertion (EST-0104): the
+            # leaf stays late
             if {$joins && $skew_count == 0} {
-                error "Skew: a leaf would be joined before any delay cell (EST-0104)"
+                puts [format "Skew: late leaf %s at %.3f ns left as it is, no delay cell before it" $name $last]
+                incr skipped
+                continue
             }
             set input_time [balance_arrival [skew_pin $input]]
             if {!$pure && $first < $low} {
@@ -339,7 +343,8 @@ proc skew_pass {clock_name low high pass} {
             continue
         }
         if {$skew_count == 0} {
-            error "Skew: a clock gate would be joined before any delay cell (EST-0104)"
+            puts [format "Skew: clock gate %s left as it is, no delay cell before it (EST-0104)" $gate_name]
+            continue
         }
         lassign $best index parent_name estimate
         set parent [lindex [dict get $parents $branch] $index]

@@ -169,20 +169,23 @@ that no gate that the clone and placement stages leave weak drives a long net at
 worse; the ECO rounds hold them to 2.0 ns.
 
 The eco stage extracts the routed design with the kit's OpenRCX rules and scales the capacitance as sign-off does
-(1.12 at slow, 0.88 at fast). Its first round repairs the clock tree on those parasitics (`flow/skew.tcl`): each leaf
-of the core clock whose registers arrive after a window of 0.28 ns joins an earlier net of its branch nearby, or its
-clock gate does, each leaf before the window gets a delay cell at its input (each pass adds its delay cells before
-its joins), and each SRAM clock is held to its lead over its bank's registers. The round then puts a delay cell before each hold endpoint under its margin, repairs slew,
-capacitance, fanout, setup and hold from the same parasitics. A net that repair touches, even by a move that it
-takes back, is estimated from placement for the rest of the round, so the round then reads the extraction again for
-every net whose pins did not change (names compared without their escapes) and sizes cells on that view, for up to
-three passes, before it reroutes only the nets that changed. A second round
-on a fresh extraction repairs the data paths again unless the first already left +0.04 ns of setup and hold; it
-reports the clock tree but leaves it as it is. Each round ends by copying the driver of any clock tree net that
-antenna diodes took past the fanout limit of 8, since the Liberty counts a diode's pin as one load: the copy, beside
-the driver, takes the loads that carry diodes, with them. The settle stage then runs a third round on a fresh
-extraction of the eco stage's output, which repairs setup by cell sizing only, to a margin of 0.15 ns, so that it
-reroutes few nets; it passes its input on when the extraction already meets +0.04 ns with no electrical violation.
+(1.12 at slow, 0.88 at fast). Each round reads the SDC once that extraction is in, so that the port budgets count
+from the register nearest the extracted mean clock arrival, as in the final stage and sign-off. Round 0 repairs
+the clock tree alone on those parasitics (`flow/skew.tcl`) and routes the changed clock nets: each leaf of the core
+clock whose registers arrive after a window of 0.28 ns joins an earlier net of its branch nearby, or its clock gate
+does, each leaf before the window gets a delay cell at its input (each pass adds its delay cells before its joins),
+and each SRAM clock is held to its lead over its bank's registers. Round 1, on a fresh extraction, puts a delay cell
+before each hold endpoint under its margin, then repairs slew, capacitance, fanout, setup and hold from the same
+parasitics, without removing buffers. A net that repair touches, even by a move that it takes back, is estimated
+from placement for the rest of the round, so the round then reads the extraction again for every net whose pins did
+not change (names compared without their escapes) and sizes cells on that view, for up to three passes, before it
+reroutes only the nets that changed. Round 2, on a fresh extraction, repairs the data paths again unless round 1
+already left +0.04 ns of setup and hold. Rounds after round 0 report the clock tree but leave it as it is. Each round
+ends by copying the driver of any clock tree net that antenna diodes took past the fanout limit of 8, since the
+Liberty counts a diode's pin as one load: the copy, beside the driver, takes the loads that carry diodes, with them.
+The settle stage then runs round 3 on a fresh extraction of the eco stage's output, which repairs setup by cell
+sizing only, to a margin of 0.15 ns, so that it reroutes few nets; it passes its input on when the extraction
+already meets +0.04 ns with no electrical violation.
 The final stage reports timing from the same scaled extraction.
 
 ## Hand-off views
