@@ -38,7 +38,10 @@ module four_state_tb;
   localparam int AFTER_CYCLES = @AFTER_CYCLES@;
   localparam int RESET_CYCLES = 16;
   localparam int WAITING_CYCLES = 20;
-  localparam int REPORT_TIMEOUT = 6000;
+  // The AXI reset disables every carrier, so the job results in flight are discarded and the next report needs a
+  // fresh acquisition: on the final netlist of 5528ae9 it came 8,240 cycles after the report that the reset left,
+  // past the 6,000 cycles that this wait had been.
+  localparam int REPORT_TIMEOUT = 16000;
   localparam int ACCESS_TIMEOUT = 64;
   localparam int STOP_CYCLES = 200;
   localparam int MAX_PRINTED = 20;
