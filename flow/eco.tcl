@@ -23,9 +23,9 @@ set eco_setup_passes 10
 # buffered and cloned read +0.066 ns and came out at -0.051 ns once its nets were rerouted; this one changed 13 cells
 # and 37 nets on the same database, and sign-off's slack check read +0.054 ns.
 set eco_sizing_only [expr {$eco_round == 3}]
-# Round 0 repairs the clock tree only. On the whole run of 1f7018a one round repaired the tree (1,760 changes, skew
-# 0.732 to 0.269 ns) and then the data paths on placement estimates of the new clock nets: it reached -0.093 ns by
-# its estimates and -0.906 ns on the next extraction.
+# Round 0 repairs the clock tree only. On the routed build of 1f7018a, one round that repaired the tree (1,760
+# changes, skew 0.732 to 0.269 ns) and then the data paths on placement estimates of the new clock nets reached
+# -0.093 ns by its estimates and -0.906 ns on the next extraction.
 set eco_clock_only [expr {$eco_round == 0}]
 if {$eco_sizing_only} {
     set eco_setup_margin 0.15
@@ -50,8 +50,8 @@ set eco_hold_buffer_percent 5
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_setup_room 1.0
 # Buffer chains on a path under the setup margin are removed while the hold slack through each keeps this room,
-# counting this delay for each removed buffer (a buf_1 at slow, rounded up). On round 0's database of the whole run
-# of 92dac45, 32 such buffers lay on the report unit's paths from rpt_ready, with 0.98 ns of hold slack; removing
+# counting this delay for each removed buffer (a buf_1 at slow, rounded up). After round 0 on the routed build of
+# 1f7018a, 32 such buffers lay on the report unit's paths from rpt_ready, with 0.98 ns of hold slack; removing
 # them took the setup TNS from -1.18 to -0.81 ns.
 set eco_chain_hold_room 0.1
 set eco_chain_delay 0.15
@@ -456,8 +456,8 @@ remove_fillers
 estimate_parasitics -placement
 read_corners $::env(ECO_PARASITICS)
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read,
-# so it is read once the extraction is in, as the final stage and sign-off read it. Read before, on the round 1
-# of 1f7018a it took a register 0.24 ns after the extracted mean.
+# so it is read once the extraction is in, as the final stage and sign-off read it. Read before, on the routed
+# build of 1f7018a it took a register 0.24 ns after the extracted mean.
 set ::clock_tree_built 1
 read_sdc constraints/meghna_sfd_func.sdc
 free_scan_enable
@@ -485,8 +485,8 @@ set signatures_before [net_signatures]
 # Repair
 global_route -start_incremental
 # Round 0 repairs the clock tree alone and routes it, so that the data rounds repair against the extracted tree.
-# Round 1 repairs what routing moved out of the window again: on the whole run of 92dac45 round 0 estimated 0.269 ns
-# and its routed tree read 0.402 ns, with a few leaves outside.
+# Round 1 repairs what routing moved out of the window again: on the routed build of 1f7018a round 0
+# estimated 0.269 ns and its routed tree read 0.402 ns, with a few leaves outside.
 if {$eco_clock_only} {
     puts "ECO: [repair_clock_skew clk $eco_skew_width $eco_skew_passes $eco_sram_band] clock tree changes"
 } else {

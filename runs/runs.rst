@@ -293,3 +293,23 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 82,473 cells; 57.6% at the floorplan
+   * - `Repairs after release 1.1 <backend.rst>`_, ECO probes
+     - ``8e02bc3`` to ``5528ae9``, 6 threads, on a copy of the build of ``1f7018a``
+     - eco rounds 1 and 2 (figures of round 2's extraction)
+     - +0.037
+     - 0
+     - +0.069
+     - 0
+     -
+     - each round with the same counts of changed cells and nets and the same slacks as in the whole run of
+       ``5528ae9``
+   * - `Repairs after release 1.1 <backend.rst>`_, whole run
+     - ``5528ae9``: ``make signoff THREADS=8 RECORD=1`` in the checkout of the run of ``1f7018a``, moved between
+       stages; synthesis kept
+     - sign-off: SIGNOFF FAIL, ``rtl`` failed; sign-off's slack figures
+     - +0.062
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 82,473 cells (87,352 by sign-off's count); 57.6% at the floorplan

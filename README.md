@@ -8,8 +8,8 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 
 ![Routed layout](runs/layout.png)
 
-The picture is the settle stage's database of the whole run of commit `103e874` (Back end to GDS, section Whole run
-of 103e874), which the final stage writes out with only the supply connections of the added cells: eight SRAMs in two
+The picture is the settle stage's database of the whole run of commit `5528ae9` (Back end to GDS, section Whole run
+of 5528ae9), which the final stage writes out with only the supply connections of the added cells: eight SRAMs in two
 rows along the long edges, the logic band between them, and the signal wires over it. `flow/image.tcl` draws it.
 
 ## Status
@@ -26,51 +26,45 @@ that reads on its own (specification, section Changes after the freeze):
 | the FI decision tests three frequency hypotheses, so a carrier anywhere in the searched range is decoded | `0c28155` | the carriers between bins in `test=fi_values` |
 | the views stage writes `meghna_sfd_func.sdc` in one file with the clock arrivals of both corners | `bcd5337` | `make read-views-fault` on the checkout's pair of SDC files |
 
-On the RTL, every bench run passes at 9 and 10 lanes (16 of 16 sign-off bench items), coverage is 99.5% of lines and
-99.0% of branches, and 29 of 30 mutants and 20 of 20 in control logic are caught (sign-off `--only
-design,bench,coverage,mutants` on `ae5417a`). CI passed on `1f7018a`. The whole run of `1f7018a` (`make signoff
-THREADS=8 RECORD=1` from a clean checkout) reached the eco stage: -0.279 ns of setup (TNS -2.72 ns, hold +0.082 ns)
-after global routing, no router or antenna violation after detailed routing, and -0.209 ns on the extraction. The first
-ECO round's clock tree repair took the register skew from 0.732 to 0.269 ns, and its setup repair then stopped on an
-OpenROAD error (`GRT-0703`, no routing segment connects to a pin position) at -0.744 ns (Back end to GDS, section
-Repairs after release 1.1). Its later stages, own checks and sign-off have not run; `runs/signoff.csv` and the figures
-below are still those of release 1.1.
-
-Release 1.1, commit `103e874`, is signed off. Its closing run is the whole run of that commit: `make signoff
-THREADS=8 RECORD=1` from a clean checkout with an empty build folder, every stage through the GDS, the hand-off views,
-the own checks and the full sign-off in both modes at the three corners, which wrote `runs/signoff.csv`. No stage was
-copied from another build. Its sign-off verdict is SIGNOFF PASS: 29 checks pass, none fails and none is pending.
-`frozen`, `rebuilt` and `levels` do not apply to this configuration, `record` only writes the figures, and `lock`
-found no locked limits beside the clean checkout (`signoff lock` beside them gives LOCK PASS). `--release` on the same
-build also gave SIGNOFF PASS. Every own check passes. The table below gives its figures.
+The whole run of `5528ae9` laid the repaired RTL out from the frozen outline and met timing, but its sign-off
+verdict is **SIGNOFF FAIL**: 28 checks pass and `rtl` fails on its register item, which `signoff/pending` lists
+(What is open). `make signoff THREADS=8 RECORD=1` ran in the checkout and build of the whole run of `1f7018a`, moved
+to later commits between stages; synthesis was kept from that run, since its inputs are the same, and every later
+stage ran in this run, the eco stage from its start at `5528ae9` (Back end to GDS, section Whole run of 5528ae9).
+The flow changes that it needed are in the eco stage: no buffer removal in the incremental session (`8e02bc3`,
+after `GRT-0703`), the SDC read after the extraction (`a38e165`), the clock tree repaired in a round of its own
+(`92dac45`), and setup-repair buffer chains removed where hold has room (`5528ae9`). Of the own checks, scan
+shift, netlist latency and register fanout pass, and two fail: the four-state reset simulation for too little
+traffic, which `b88f675` mends in the check's wait (on the same final netlist it then passes), and the own clock
+report, whose utilization item finds the standard cells over the placement density. `runs/signoff.csv` holds the run's figures, and the table below gives
+them. The commits after `5528ae9` change the four-state check's wait, comments in `flow/eco.tcl` and the records;
+since a stage hashes its files' text, `make signoff` at the head runs the eco stage and those after it again.
 
 The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.05 (72.49 cycles per block of 9 offsets) | whole run of `103e874`: sign-off bench `test=workload` on the RTL and the final netlist |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.06 (72.54 cycles per block of 9 offsets) | whole run of `5528ae9`: sign-off bench `test=workload` on the RTL, and gate-level simulation |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
 | Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and the own check `make netlist-latency` |
-| Bench | every run passes against the model | 15 of 15 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists (22 items) | same run |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | same run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | every mutant caught (30 of 30, and 20 of 20 in control logic) | same run |
-| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 73,559 cells without synthesis buffers (73,508 logic cells at sign-off), 11,107 registers | same run (synthesis as in `67e93fe`); specification section RTL freeze |
-| Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze); starting utilization 53% | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 52.9% | same run; sign-off `goals` and the floorplan check |
-| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.137 ns (func, slow, `ingress/write_select[4]` copy 1 to `search_ctrl/offset_lost[4]`); hold +0.071 ns (func and shift, fast); shift setup +14.14 ns at slow; output hold +0.521 ns at slow; the flow's final report gave +0.137 and +0.071 ns | same run |
-| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.101 ns (core clock port registers, func) and 0.177 ns (every register, shift mode), 68.9 mW on the workload, IR drop 0.11% | same run |
+| Bench | every run passes against the model | 16 of 16 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists (24 items) | same run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | same run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 caught (one more proved equivalent, two set aside by sign-off's rule), and 20 of 20 in control logic | same run |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 82,473 cells without synthesis buffers (87,352 by sign-off's count), 12,987 registers | same run (synthesis of `1f7018a`, whose inputs are the same) |
+| Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze); starting utilization 53% | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 57.6% (the floorplan check's ceiling is 58%) | same run; sign-off `goals` and the floorplan check |
+| Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.062 ns (func, slow, `ingress/write_select[5]` to `search_ctrl/count_ahead[21]`); hold +0.070 ns; the flow's final report gave +0.062 and +0.070 ns | same run |
+| Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.164 ns, clock skew 0.282 ns, clock slew 90 ps, 73.6 mW on the workload, IR drop 0.12% | same run |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same run |
-| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | passes all 7 items: 11,532 of 11,540 registers' next states proved; 8 of 36,935 compare points (`rotator.first_ii` bits among them) rest on 20,000 random cycles rather than a proof (sign-off's note), and 64 random runs agree | same run |
+| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | **fails**: 6,073 of 13,246 registers' next states not shown equal (19 differ, in `search_ctrl.decision_length`); every output, clock, reset and SRAM input proved equal | same run; `signoff/pending` |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same run |
-| DRC | no marker | `drc` passes: 590 rules of the front, back and wells decks, no marker; the kit's extra rules left out (see below) | same run |
-| Scan | 8 chains, each in one domain | 8 chains, 11,470 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
-| Four-state reset simulation | no control output unknown after each reset | passes | own checks of the same run, `make four-state` |
-| Register fanout after routing | at most 24 loads | 24 at most; 11,470 register and 512 SRAM outputs checked | own checks of the same run, `make fanout-report` |
-| Clock tree fanout in the own clock report | at most 8 pins a net, antenna diodes counted | 8 at most (4,144 core clock buffers and 180 clock gates) | own checks of the same run, `make clock-report` |
-| Port registers within the window of the own clock report | 0.22 ns of the mean (3% of 7.35 ns) | 0.103 ns at slow (core clock), 0.088 ns (AXI clock) | own checks of the same run, `make clock-report` |
-| Register skew, core and AXI clocks, at slow | at most 0.367 ns (5% of 7.35 ns) | core clock 0.281 ns (2.430 to 2.711 ns), AXI clock 0.144 ns | own checks of the same run, `make clock-report` |
-| SRAM clock lead at slow | 0.7 +- 0.2 ns | 0.616 to 0.738 ns | own checks of the same run, `make clock-report` |
-| Sign-off verdict | SIGNOFF PASS | `--record` in the whole run: SIGNOFF PASS, 29 passed; `--release` on the same build: SIGNOFF PASS, 30 passed (`record` compares the 21 recorded figures) | same run; `build/signoff-full`, `build/signoff-release` |
-| Repeatable stages | the same database at a pinned thread count | the whole run of `103e874` gave the ECO figures of the whole run of `8d16e96`, whose flow files are the same, at every round; the whole runs of `29d73f6` and `67e93fe` gave the same cells, nets and DEF at every stage through detailed routing; three clean builds at 8 threads (`69549be` twice, `3510634` once) gave the same cells, nets and DEF at every stage through routing | Back end to GDS, sections Whole run of 103e874, The FI transform's delay lines, Whole run of 72c0d18 and Whole run of 3c03f8b |
+| DRC | no marker | `drc` passes: front, back and wells decks, no marker; the kit's extra rules left out | same run |
+| Scan | 8 chains, each in one domain | 8 chains, 13,375 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
+| Four-state reset simulation | no control output unknown after each reset | failed in the run for too little traffic (no report waiting at the core reset); with `b88f675` on the same final netlist, passes, and its planted fault is rejected | own checks of the same run; `scripts/four_state.py` run alone for the second figure |
+| Register fanout after routing | at most 24 loads | 24 at most; 13,375 register and 512 SRAM outputs checked | own checks of the same run, `make fanout-report` |
+| Clock report | at most 8 pins a clock net; port registers within 0.22 ns of the mean; register skew at most 0.367 ns; SRAM leads 0.7 +- 0.2 ns | **fails** on one item: standard cells fill 65.6% of the core without macros, above the placement density of 62%. The rest pass: largest clock fanout 8, register skew 0.270 ns at slow (2.833 to 3.103 ns), port registers within 0.152 ns of the mean, SRAM leads 0.705 to 0.809 ns | own checks of the same run, `make clock-report` |
+| Sign-off verdict | SIGNOFF PASS | `--record`: SIGNOFF FAIL, 28 passed, `rtl` failed; `lock`, `frozen`, `rebuilt`, `levels` and `record` not applicable | same run; `build/signoff-full` |
+
+Release 1.1, commit `103e874`, is the last release that is signed off (section Release 1.1).
 
 ## Release 1.1
 
@@ -80,10 +74,11 @@ checkout of `103e874` builds the release's databases. The commits after it carry
 and change records, and `beb1136` fixes the ECO rounds' second reading of the extraction, where a changed net with a
 bracket in its name was read again from its old wire. Run with that fix on the release's build, the eco, settle and
 final stages gave the same databases, DEF and netlist, byte for byte (Back end to GDS, section Whole run of 103e874).
-No whole run of a later commit has reached sign-off.
+The whole run of `5528ae9` reached sign-off with the repairs and failed it on `rtl` (Status).
 
 | item | result |
 |---|---|
+| figures | setup +0.137 ns and hold +0.071 ns at sign-off; 8.05 cycles per offset on the workload, 8.45 on one carrier; latency 41 cycles; 73,559 cells without synthesis buffers; starting utilization 52.9%; register skew 0.281 ns (`runs/backend.rst`, section Whole run of 103e874) |
 | sign-off, `--record` | SIGNOFF PASS: 29 passed, none pending |
 | sign-off, `--release` on the same build | SIGNOFF PASS: 30 passed, `record` among them (21 of 21 figures equal to `runs/signoff.csv`); `lock`, `frozen`, `rebuilt` and `levels` do not apply |
 | own checks | all pass: scan shift, four-state reset, netlist latency, register fanout and the clock report, and each one's planted fault is rejected |
@@ -101,8 +96,22 @@ as a tool problem), its `--release` verdict SIGNOFF FAIL on `rtl`, and its clock
 
 ## What is open
 
-At release 1.1 no check of sign-off or of the own checks is open. These limits of the design, its flow and its records
-stand:
+At the head, sign-off's `rtl` check is open, on the whole run of `5528ae9`:
+
+- `rtl` found 6,073 of 13,246 registers' next states not equal to the RTL by proof: 19 differ
+  (`search_ctrl.decision_length[5]` to `[23]`), 17 rest undecided and the rest are unmatched, with 144 registers of the
+  RTL and 419 of the final netlist left without a partner. Every output, clock, reset and SRAM input was proved equal
+  to the RTL, `equiv` passes against the synthesized netlist and gate-level simulation passes on both netlists, but
+  this was not traced further, so the netlist is not shown equal to the RTL. `rtl` had not run on the repaired RTL
+  before. The next step is `rtl` on the synthesized netlist, then the cone of `decision_length`.
+- The own clock report fails on its utilization item: the standard cells fill 65.6% of the core without macros,
+  above the placement density of 62% that the flow places at. The repairs took the starting utilization to 57.6%,
+  and the clock tree, the repairs and the ECO rounds add about 8 points. Its other items pass.
+- The four-state reset simulation failed in that run and passes only with the later wait of `b88f675`, run alone on
+  the same netlist; no whole run has run it with that wait.
+
+At release 1.1 no check of sign-off or of the own checks was open. These limits of the design, its flow and its
+records stand:
 
 - The timing models are optimistic against the block's own timing, most at the outputs' hold (up to 1.54 ns at slow
   on `s_axil_rdata[19]`), because each output arc has one delay table; the integration notes give the margins to add.
@@ -118,14 +127,18 @@ stand:
 - Mutant 13 of sign-off's default draw (the test enable of the FI despreader's soft-chip clock gate stuck at 1)
   survives: with the gate always open the soft-chip register loads in cycles in which the transform does not take it,
   which no output shows, so no test can catch it. This rests on reading the RTL; sign-off's proof did not decide it
-  within its time. 29 of 30 and 20 of 20 are caught.
+  within its time. 29 of 30 and 20 of 20 are caught (whole run of `5528ae9`).
 - The SOSF and the FI field are sequences of the project's own, not those of ETSI EN 302 307-2 (DVB-S2X), Annex E
   (specification, sections Reference sequence and Coding).
-- `rtl` proves 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof (sign-off's note); the
-  random runs agree.
-- The repaired RTL is not signed off (Status). The whole run of `ae5417a` was stopped in detailed routing at -0.558 ns
-  after global routing; the whole run of `1f7018a` ended in the first ECO round on `GRT-0703`, which
-  repeats on a copy of that build; its cause was not traced.
+- At release 1.1, `rtl` proved 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof
+  (sign-off's note); the random runs agreed.
+- The register skew leans on the eco stage: the clock tree stage leaves 0.732 ns at the routed extraction of the
+  repaired RTL, and round 0's 1,760 changes and round 1's 54 bring it to 0.282 ns.
+- The flow's buffer-chain removal was judged on one database: it takes out `rebuffer` cells only, and it counts
+  0.15 ns of hold for each removed buffer rather than timing each removal.
+- The hand-off views of the run of `5528ae9` were read back by `scripts/read_views.tcl` at both corners, run alone on
+  that build: every port has its pin and arcs, and the hand-off SDC read on its own gives the project's port slacks
+  within 0.0001 ns. The models' margins against the block's own timing were not tabulated for that run.
 - The bench's twelve runs take about 28 s of simulation together on an idle machine, against sign-off's 40 s; a loaded
   machine has taken them to 39 s.
 
