@@ -27,8 +27,8 @@ that reads on its own (specification, section Changes after the freeze):
 | the views stage writes `meghna_sfd_func.sdc` in one file with the clock arrivals of both corners | `bcd5337` | `make read-views-fault` on the checkout's pair of SDC files |
 
 The whole run of `5528ae9` laid the repaired RTL out from the frozen outline and met timing, but its sign-off
-verdict is **SIGNOFF FAIL**: 28 checks pass and `rtl` fails on its register item, which `signoff/pending` lists
-(What is open). `make signoff THREADS=8 RECORD=1` ran in the checkout and build of the whole run of `1f7018a`, moved
+verdict is **SIGNOFF FAIL**: 28 checks pass and `rtl` fails on its register item, which `signoff/pending` lists as a
+tool problem (What is open). `make signoff THREADS=8 RECORD=1` ran in the checkout and build of the whole run of `1f7018a`, moved
 to later commits between stages; synthesis was kept from that run, since its inputs are the same, and every later
 stage ran in this run, the eco stage from its start at `5528ae9` (Back end to GDS, section Whole run of 5528ae9).
 The flow changes that it needed are in the eco stage: no buffer removal in the incremental session (`8e02bc3`,
@@ -55,7 +55,7 @@ The kit's extra DRC decks are left out, as sign-off does at a release over 10,00
 | Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.062 ns (func, slow, `ingress/write_select[5]` to `search_ctrl/count_ahead[21]`); hold +0.070 ns; the flow's final report gave +0.062 and +0.070 ns | same run |
 | Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.164 ns, clock skew 0.282 ns, clock slew 90 ps, 73.6 mW on the workload, IR drop 0.12% | same run |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same run |
-| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | **fails**: 6,073 of 13,246 registers' next states not shown equal (19 differ, in `search_ctrl.decision_length`); every output, clock, reset and SRAM input proved equal | same run; `signoff/pending` |
+| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | **fails** on the final netlist: 6,073 of 13,246 registers' next states not shown equal (19 differ, in `search_ctrl.decision_length`); every output, clock, reset and SRAM input proved equal. On the synthesized netlist, which `equiv` proves equal to the final one, it passes all 7 items (5 of 41,486 points on random cycles) | same run; the second figure from `--only design,rtl -D database=synth/synth.odb` on its build; `signoff/pending` (a tool row) |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same run |
 | DRC | no marker | `drc` passes: front, back and wells decks, no marker; the kit's extra rules left out | same run |
 | Scan | 8 chains, each in one domain | 8 chains, 13,375 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
@@ -100,10 +100,12 @@ At the head, sign-off's `rtl` check is open, on the whole run of `5528ae9`:
 
 - `rtl` found 6,073 of 13,246 registers' next states not equal to the RTL by proof: 19 differ
   (`search_ctrl.decision_length[5]` to `[23]`), 17 rest undecided and the rest are unmatched, with 144 registers of the
-  RTL and 419 of the final netlist left without a partner. Every output, clock, reset and SRAM input was proved equal
-  to the RTL, `equiv` passes against the synthesized netlist and gate-level simulation passes on both netlists, but
-  this was not traced further, so the netlist is not shown equal to the RTL. `rtl` had not run on the repaired RTL
-  before. The next step is `rtl` on the synthesized netlist, then the cone of `decision_length`.
+  RTL and 419 of the final netlist left without a partner, some under the same name on both sides. Every output,
+  clock, reset and SRAM input was proved equal to the RTL. On the same build, `equiv` proves the final netlist equal
+  to the synthesized one, and `rtl` run on the synthesized netlist (`signoff run ... -D database=synth/synth.odb
+  --only design,rtl`) passes all 7 items, with 5 of 41,486 points on random cycles. So the failure lies in the check's
+  register matching on the final netlist, and `signoff/pending` lists it as a tool problem; those two runs stand in
+  for the proof. Why the matching failed here, where it served release 1.1, was not traced.
 - The own clock report fails on its utilization item: the standard cells fill 65.6% of the core without macros,
   above the placement density of 62% that the flow places at. The repairs took the starting utilization to 57.6%,
   and the clock tree, the repairs and the ECO rounds add about 8 points. Its other items pass.
