@@ -370,6 +370,15 @@ lanes:
 early: stage-clone
 	signoff run signoff/meghna_sfd.toml --early $(BUILD_DIR)/clone/clone.odb -j $(THREADS) --out build/signoff-early
 
+# Sign-off's rtl check on the synthesized netlist, which equiv proves equal to the final one. It stands in for rtl
+# on the final netlist, whose register clones the check leaves unmatched (signoff/pending).
+.PHONY: rtl-synthesized
+rtl-synthesized: synth
+	rm -f $(BUILD_DIR)/signoff-rtl-synthesized.log
+	signoff run signoff/meghna_sfd.toml --only design,rtl -j $(THREADS) -D build=$(BUILD_DIR) -D database=synth/synth.odb \
+	    --out $(BUILD_DIR)/signoff-rtl-synthesized | tee $(BUILD_DIR)/signoff-rtl-synthesized.log
+	@grep -q "^PASS  rtl" $(BUILD_DIR)/signoff-rtl-synthesized.log
+
 # Full sign-off: every stage to the GDS, the project's own checks on the result, then the sign-off command.
 # Each own check runs even when one before it fails, and the verdict lists them.
 OWN_CHECKS := scan-shift scan-shift-fault four-state four-state-fault netlist-latency netlist-latency-fault \
@@ -397,7 +406,10 @@ signoff: layout
 	@cat $(BUILD_DIR)/own/verdict.txt
 	@echo "Sign-off:"
 	@tail -1 $(BUILD_DIR)/signoff-full.log
+	@$(MAKE) --no-print-directory rtl-synthesized > $(BUILD_DIR)/rtl-synthesized.log 2>&1 \
+	    && echo "rtl on the synthesized netlist: PASS" || echo "rtl on the synthesized netlist: FAIL, see $(BUILD_DIR)/rtl-synthesized.log"
 	@! grep -q ": FAIL" $(BUILD_DIR)/own/verdict.txt
+	@grep -q "^PASS  rtl" $(BUILD_DIR)/signoff-rtl-synthesized.log
 	@tail -1 $(BUILD_DIR)/signoff-full.log | grep -q "SIGNOFF \(PASS\|OPEN\)"
 
 # Continuous integration

@@ -100,15 +100,18 @@ At the head, sign-off's `rtl` check is open, on the whole run of `5528ae9`:
 
 - `rtl` found 6,073 of 13,246 registers' next states not equal to the RTL by proof: 19 differ
   (`search_ctrl.decision_length[5]` to `[23]`), 17 rest undecided and the rest are unmatched, with 144 registers of the
-  RTL and 419 of the final netlist left without a partner, some under the same name on both sides. Every output,
-  clock, reset and SRAM input was proved equal to the RTL. On the same build, `equiv` proves the final netlist equal
-  to the synthesized one, and `rtl` run on the synthesized netlist (`signoff run ... -D database=synth/synth.odb
-  --only design,rtl`) passes all 7 items, with 5 of 41,486 points on random cycles. So the failure lies in the check's
-  register matching on the final netlist, and `signoff/pending` lists it as a tool problem; those two runs stand in
-  for the proof. Why the matching failed here, where it served release 1.1, was not traced.
+  RTL and 419 of the final netlist left without a partner. Every output, clock, reset and SRAM input was proved equal
+  to the RTL. Run on each stage's database, `rtl` passes on the placed one and fails from the clone stage on; with the
+  388 register clones merged back into their registers on a scratch copy of the clone stage's database, it passes
+  (Back end to GDS, section The rtl check and the register clones). The check does not match these clones, although
+  its documentation says that it handles cloned registers, so `signoff/pending` lists it as a tool problem. Standing
+  in: `equiv` proves the final netlist equal to the synthesized one, and `make rtl-synthesized` runs `rtl` on the
+  synthesized netlist, where it passes all 7 items.
 - The own clock report fails on its utilization item: the standard cells fill 65.6% of the core without macros,
   above the placement density of 62% that the flow places at. The repairs took the starting utilization to 57.6%,
-  and the clock tree, the repairs and the ECO rounds add about 8 points. Its other items pass.
+  and the clock tree, the repairs and the ECO rounds add about 8 points. Scan flip-flops take 44% of that area,
+  logic 33%, the clock trees 10%, tie cells 5% (one for each tied pin, 14,288) and buffers and hold repair 7.5%
+  (Back end to GDS, section Standard-cell fill of the final database). Its other items pass.
 - The four-state reset simulation failed in that run and passes only with the later wait of `b88f675`, run alone on
   the same netlist; no whole run has run it with that wait.
 
@@ -167,6 +170,7 @@ Make `build/` a link to a roomy folder first if you like; every result goes ther
 | `make signoff` | everything from a clean checkout: every stage to the GDS and the hand-off views, then the own checks on the final design beside the full sign-off; prints each own check's verdict and the sign-off's last line (`RECORD=1` also writes `runs/signoff.csv`) |
 | `make layout` | every stage to the GDS (`build/final/`) and the hand-off views (`build/views/`) |
 | `make test-model`, `make cases`, `make check-cases` | the model's tests, the cases it generates, and the committed cases against it |
+| `make rtl-synthesized` | sign-off's `rtl` check on the synthesized netlist, which stands in for it on the final netlist (What is open); `make signoff` runs it after the full sign-off |
 | `make function` | bench, coverage, mutants, the placement check on the placed database and the goals in sign-off |
 | `make lanes` | the bench at 8 and 10 lanes, with the model's cases for each |
 | `make synth`, `make cells` | ORFS synthesis and the cell count by unit (`NUM_LANES=N` builds another lane count apart) |
