@@ -15,9 +15,9 @@ run of 103e874): ``meghna_sfd.gds``, the abstract ``meghna_sfd.lef``, the timing
 constraints). That run is signed off. Its outline, pins and supply straps come from floorplan and power
 grid scripts that have not changed since the whole run of ``72c0d18`` (same section title), so the tables of those
 still hold. The other tables that name ``72c0d18`` give that run's figures. The static IR drop, the insertion delays
-and the models' margins are those of ``103e874``. The whole run of ``5528ae9``, which lays out the repairs after
-release 1.1 in the same outline, is not signed off (its ``rtl`` check fails), so its views are not described here;
-its static IR drop was 0.12% at sign-off.
+and the models' margins are those of ``103e874``. The whole run of ``bfb7de8``, which lays out the repairs after
+release 1.1 in the same outline, is not signed off (its ``rtl`` check is open and the own clock report fails on
+utilization), so its views are not described here; its static IR drop was 0.12% at sign-off.
 
 Outline and origin
 ------------------

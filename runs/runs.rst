@@ -313,3 +313,13 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - 82,473 cells (87,352 by sign-off's count); 57.6% at the floorplan
+   * - `Repairs after release 1.1 <backend.rst>`_, whole run
+     - ``bfb7de8``: ``make signoff THREADS=8 RECORD=1`` in a clean checkout, with synthesis through detailed
+       routing copied from the build of ``5528ae9`` and kept by their hashes
+     - sign-off: SIGNOFF OPEN, ``rtl`` pending as a tool problem; the own clock report fails on utilization
+     - +0.062
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - the same DEF and netlist as ``5528ae9``, byte for byte; 65.6% standard-cell fill

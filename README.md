@@ -9,8 +9,9 @@ runs at 136 MHz (`clk`, 7.35 ns) with an AXI4-Lite slave on a 68 MHz clock divid
 ![Routed layout](runs/layout.png)
 
 The picture is the settle stage's database of the whole run of commit `5528ae9` (Back end to GDS, section Whole run
-of 5528ae9), which the final stage writes out with only the supply connections of the added cells: eight SRAMs in two
-rows along the long edges, the logic band between them, and the signal wires over it. `flow/image.tcl` draws it.
+of 5528ae9), which the whole run of `bfb7de8` rebuilt unchanged and which the final stage writes out with only the
+supply connections of the added cells: eight SRAMs in two rows along the long edges, the logic band between them,
+and the signal wires over it. `flow/image.tcl` draws it.
 
 ## Status
 
@@ -26,43 +27,42 @@ that reads on its own (specification, section Changes after the freeze):
 | the FI decision tests three frequency hypotheses, so a carrier anywhere in the searched range is decoded | `0c28155` | the carriers between bins in `test=fi_values` |
 | the views stage writes `meghna_sfd_func.sdc` in one file with the clock arrivals of both corners | `bcd5337` | `make read-views-fault` on the checkout's pair of SDC files |
 
-The whole run of `5528ae9` laid the repaired RTL out from the frozen outline and met timing, but its sign-off
-verdict is **SIGNOFF FAIL**: 28 checks pass and `rtl` fails on its register item, which `signoff/pending` lists as a
-tool problem (What is open). `make signoff THREADS=8 RECORD=1` ran in the checkout and build of the whole run of `1f7018a`, moved
-to later commits between stages; synthesis was kept from that run, since its inputs are the same, and every later
-stage ran in this run, the eco stage from its start at `5528ae9` (Back end to GDS, section Whole run of 5528ae9).
-The flow changes that it needed are in the eco stage: no buffer removal in the incremental session (`8e02bc3`,
-after `GRT-0703`), the SDC read after the extraction (`a38e165`), the clock tree repaired in a round of its own
-(`92dac45`), and setup-repair buffer chains removed where hold has room (`5528ae9`). Of the own checks, scan
-shift, netlist latency and register fanout pass, and two fail: the four-state reset simulation for too little
-traffic, which `b88f675` mends in the check's wait (on the same final netlist it then passes), and the own clock
-report, whose utilization item finds the standard cells over the placement density. `runs/signoff.csv` holds the run's figures, and the table below gives
-them. The commits after `5528ae9` change the four-state check's wait, comments in `flow/eco.tcl` and the records;
-since a stage hashes its files' text, `make signoff` at the head runs the eco stage and those after it again.
+The whole run of `bfb7de8` laid the repaired RTL out from the frozen outline and met timing. Its sign-off verdict
+is **SIGNOFF OPEN**: 28 checks pass, and `rtl` fails on its register item under the tool row of `signoff/pending`
+(What is open). Of the own checks, scan shift, the four-state reset simulation, netlist latency and register fanout
+pass, and the clock report **fails** on its utilization item. `make signoff THREADS=8 RECORD=1` ran in a clean
+checkout of `bfb7de8` whose build held copies of the synthesis through detailed routing stages of the whole run of
+`5528ae9`, kept by their hashes; the eco stage and every later stage ran again and gave the same DEF and netlist,
+byte for byte (Back end to GDS, sections Whole run of 5528ae9 and Whole run of bfb7de8). The flow changes that the
+repaired RTL needed are in the eco stage: no buffer removal in the incremental session (`8e02bc3`, after
+`GRT-0703`), the SDC read after the extraction (`a38e165`), the clock tree repaired in a round of its own
+(`92dac45`), and setup-repair buffer chains removed where hold has room (`5528ae9`). `runs/signoff.csv` holds the
+run's figures, and the table below gives them. The commits after `bfb7de8` change the Makefile's stand-in target
+for `rtl`, the reason in `signoff/pending` and the records, none of which a stage reads.
 
 The kit's extra DRC decks are left out, as sign-off does at a release over 10,000 cells.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.06 (72.54 cycles per block of 9 offsets) | whole run of `5528ae9`: sign-off bench `test=workload` on the RTL, and gate-level simulation |
+| Throughput, eight carriers at 34 Msym/s | at most 9 cycles per offset | 8.06 (72.54 cycles per block of 9 offsets) | whole run of `bfb7de8`: sign-off bench `test=workload` on the RTL, and gate-level simulation |
 | Throughput, all traffic on one carrier | at most 9 cycles per offset | 8.45 (76.01 cycles per block) | same run, `test=single_carrier` |
 | Detection latency | fixed, at most 44 cycles | 41 cycles in every run (spread 0), on the RTL and on the final netlist | same run, bench and the own check `make netlist-latency` |
 | Bench | every run passes against the model | 16 of 16 sign-off bench items pass on the RTL; gate-level simulation passes on both netlists (24 items) | same run |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | same run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 caught (one more proved equivalent, two set aside by sign-off's rule), and 20 of 20 in control logic | same run |
-| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 82,473 cells without synthesis buffers (87,352 by sign-off's count), 12,987 registers | same run (synthesis of `1f7018a`, whose inputs are the same) |
+| Size | about 33,000 cells; limits' ceiling 66,000 (sign-off allows 1.5 times) | 82,473 cells without synthesis buffers (87,352 by sign-off's count), 12,987 registers | same run (synthesis of `1f7018a`, whose inputs are the same, copied with the build of `5528ae9`) |
 | Outline | die at most 3,720,782 um2 (4,298.40 by 865.62 um, frozen at RTL freeze); starting utilization 53% | die 4,298.40 by 865.62 um (3,720,781 um2), core 4,290.72 by 858.06 um; starting utilization 57.6% (the floorplan check's ceiling is 58%) | same run; sign-off `goals` and the floorplan check |
 | Setup and hold, both modes, three corners, sign-off | no negative slack; +0.03 ns of margin asked in closure | setup +0.062 ns (func, slow, `ingress/write_select[5]` to `search_ctrl/count_ahead[21]`); hold +0.070 ns; the flow's final report gave +0.062 and +0.070 ns | same run |
 | Electrical, clock slew, port skew, power, IR drop | sign-off's limits | pass: port skew 0.164 ns, clock skew 0.282 ns, clock slew 90 ps, 73.6 mW on the workload, IR drop 0.12% | same run |
 | Equivalence with the synthesized netlist (`equiv`) | every register proved | passes | same run |
-| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | **fails** on the final netlist: 6,073 of 13,246 registers' next states not shown equal (19 differ, in `search_ctrl.decision_length`); every output, clock, reset and SRAM input proved equal. On the synthesized netlist, which `equiv` proves equal to the final one, it passes all 7 items (5 of 41,486 points on random cycles) | same run; the second figure from `--only design,rtl -D database=synth/synth.odb` on its build; `signoff/pending` (a tool row) |
+| Equivalence with the RTL (`rtl`) | every register proved, random runs equal | **fails** on the final netlist: 6,073 of 13,246 registers' next states not shown equal (19 differ, in `search_ctrl.decision_length`); every output, clock, reset and SRAM input proved equal. On the synthesized netlist, which `equiv` proves equal to the final one, it passes all 7 items (5 of 41,486 points on random cycles) | same run; the second figure from `make rtl-synthesized` on its build; `signoff/pending` (a tool row) |
 | Routing, antennas, LVS | no overflow, no marker; every pin on its net | pass | same run |
 | DRC | no marker | `drc` passes: front, back and wells decks, no marker; the kit's extra rules left out | same run |
 | Scan | 8 chains, each in one domain | 8 chains, 13,375 flops; shift simulation passes | own checks of the same run, `make scan-shift` |
-| Four-state reset simulation | no control output unknown after each reset | failed in the run for too little traffic (no report waiting at the core reset); with `b88f675` on the same final netlist, passes, and its planted fault is rejected | own checks of the same run; `scripts/four_state.py` run alone for the second figure |
+| Four-state reset simulation | no control output unknown after each reset | passes, and its planted fault is rejected | own checks of the same run, `make four-state` |
 | Register fanout after routing | at most 24 loads | 24 at most; 13,375 register and 512 SRAM outputs checked | own checks of the same run, `make fanout-report` |
 | Clock report | at most 8 pins a clock net; port registers within 0.22 ns of the mean; register skew at most 0.367 ns; SRAM leads 0.7 +- 0.2 ns | **fails** on one item: standard cells fill 65.6% of the core without macros, above the placement density of 62%. The rest pass: largest clock fanout 8, register skew 0.270 ns at slow (2.833 to 3.103 ns), port registers within 0.152 ns of the mean, SRAM leads 0.705 to 0.809 ns | own checks of the same run, `make clock-report` |
-| Sign-off verdict | SIGNOFF PASS | `--record`: SIGNOFF FAIL, 28 passed, `rtl` failed; `lock`, `frozen`, `rebuilt`, `levels` and `record` not applicable | same run; `build/signoff-full` |
+| Sign-off verdict | SIGNOFF PASS | `--record`: SIGNOFF OPEN, 28 passed, `rtl` open under its tool row; `lock`, `frozen`, `rebuilt`, `levels` and `record` not applicable | same run; `build/signoff-full` |
 
 Release 1.1, commit `103e874`, is the last release that is signed off (section Release 1.1).
 
@@ -74,7 +74,7 @@ checkout of `103e874` builds the release's databases. The commits after it carry
 and change records, and `beb1136` fixes the ECO rounds' second reading of the extraction, where a changed net with a
 bracket in its name was read again from its old wire. Run with that fix on the release's build, the eco, settle and
 final stages gave the same databases, DEF and netlist, byte for byte (Back end to GDS, section Whole run of 103e874).
-The whole run of `5528ae9` reached sign-off with the repairs and failed it on `rtl` (Status).
+The whole run of `bfb7de8` reached sign-off with the repairs, with the verdict SIGNOFF OPEN (Status).
 
 | item | result |
 |---|---|
@@ -96,7 +96,7 @@ as a tool problem), its `--release` verdict SIGNOFF FAIL on `rtl`, and its clock
 
 ## What is open
 
-At the head, sign-off's `rtl` check is open, on the whole run of `5528ae9`:
+At the head, two items are open, on the whole run of `bfb7de8`:
 
 - `rtl` found 6,073 of 13,246 registers' next states not equal to the RTL by proof: 19 differ
   (`search_ctrl.decision_length[5]` to `[23]`), 17 rest undecided and the rest are unmatched, with 144 registers of the
@@ -112,8 +112,6 @@ At the head, sign-off's `rtl` check is open, on the whole run of `5528ae9`:
   and the clock tree, the repairs and the ECO rounds add about 8 points. Scan flip-flops take 44% of that area,
   logic 33%, the clock trees 10%, tie cells 5% (one for each tied pin, 14,288) and buffers and hold repair 7.5%
   (Back end to GDS, section Standard-cell fill of the final database). Its other items pass.
-- The four-state reset simulation failed in that run and passes only with the later wait of `b88f675`, run alone on
-  the same netlist; no whole run has run it with that wait.
 
 At release 1.1 no check of sign-off or of the own checks was open. These limits of the design, its flow and its
 records stand:
@@ -132,7 +130,7 @@ records stand:
 - Mutant 13 of sign-off's default draw (the test enable of the FI despreader's soft-chip clock gate stuck at 1)
   survives: with the gate always open the soft-chip register loads in cycles in which the transform does not take it,
   which no output shows, so no test can catch it. This rests on reading the RTL; sign-off's proof did not decide it
-  within its time. 29 of 30 and 20 of 20 are caught (whole run of `5528ae9`).
+  within its time. 29 of 30 and 20 of 20 are caught (whole run of `bfb7de8`).
 - The SOSF and the FI field are sequences of the project's own, not those of ETSI EN 302 307-2 (DVB-S2X), Annex E
   (specification, sections Reference sequence and Coding).
 - At release 1.1, `rtl` proved 8 of its 36,935 compare points only by 20,000 random cycles, not by a proof
@@ -141,9 +139,9 @@ records stand:
   repaired RTL, and round 0's 1,760 changes and round 1's 54 bring it to 0.282 ns.
 - The flow's buffer-chain removal was judged on one database: it takes out `rebuffer` cells only, and it counts
   0.15 ns of hold for each removed buffer rather than timing each removal.
-- The hand-off views of the run of `5528ae9` were read back by `scripts/read_views.tcl` at both corners, run alone on
-  that build: every port has its pin and arcs, and the hand-off SDC read on its own gives the project's port slacks
-  within 0.0001 ns. The models' margins against the block's own timing were not tabulated for that run.
+- The hand-off views of the run of `bfb7de8` were read back by `make read-views` at both corners: every port has
+  its pin and arcs, and the hand-off SDC read on its own gives the project's port slacks within 0.0001 ns. The
+  models' margins against the block's own timing were not tabulated for that run.
 - The bench's twelve runs take about 28 s of simulation together on an idle machine, against sign-off's 40 s; a loaded
   machine has taken them to 39 s.
 
