@@ -323,3 +323,13 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      - 0
      - the same DEF and netlist as ``5528ae9``, byte for byte; 65.6% standard-cell fill
+   * - `Repairs after release 1.1 <backend.rst>`_, probe
+     - shared tie cells in the clone stage and ``sg13g2_buf_4`` sink clusters, on a copy of the build of
+       ``bfb7de8``, 8 threads
+     - global routing
+     - -0.559
+     - -57.880
+     - +0.038
+     - 0
+     -
+     - 92,411 um2 less cell area at cloning; not taken into the flow

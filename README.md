@@ -111,7 +111,10 @@ At the head, two items are open, on the whole run of `bfb7de8`:
   above the placement density of 62% that the flow places at. The repairs took the starting utilization to 57.6%,
   and the clock tree, the repairs and the ECO rounds add about 8 points. Scan flip-flops take 44% of that area,
   logic 33%, the clock trees 10%, tie cells 5% (one for each tied pin, 14,288) and buffers and hold repair 7.5%
-  (Back end to GDS, section Standard-cell fill of the final database). Its other items pass.
+  (Back end to GDS, section Standard-cell fill of the final database). A probe that shared the tie cells among up to
+  8 nearby pins and drove the clock tree's sink clusters with `sg13g2_buf_4` took 92,411 um2 (3.1 points) off the
+  cells at cloning, but global routing then read -0.559 ns (TNS -57.9 ns) on the `rpt_ready` paths, so the flow
+  keeps its tie cells and sink buffers. Its other items pass.
 
 At release 1.1 no check of sign-off or of the own checks was open. These limits of the design, its flow and its
 records stand:
