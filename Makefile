@@ -74,7 +74,7 @@ stage-place: stage-pdn
 	    $(OPENROAD) flow/place.tcl)
 
 stage-clone: stage-place
-	$(call stage,clone,$(BUILD_DIR)/place/place.odb flow/clone.tcl flow/fanout.tcl flow/image.tcl $(OPEN) $(SDC),$(BUILD_DIR)/clone/clone.odb, \
+	$(call stage,clone,$(BUILD_DIR)/place/place.odb flow/clone.tcl flow/groups.tcl flow/fanout.tcl flow/image.tcl $(OPEN) $(SDC),$(BUILD_DIR)/clone/clone.odb, \
 	    $(OPENROAD) flow/clone.tcl && \
 	    IMAGE_DATABASE=$(BUILD_DIR)/clone/clone.odb IMAGE_FILE=$(BUILD_DIR)/clone/placement.png \
 	        QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) flow/image.tcl)

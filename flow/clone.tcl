@@ -10,43 +10,13 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 
 source flow/fanout.tcl
+source flow/groups.tcl
+
+# Tie cells shared by nearby pins. Shared before placement, they pull their loads together.
+share_ties $tie_fanout_limit
 
 # The scan chain adds one load to every register, so functional loads are held one below the limit.
 set functional_fanout_limit [expr {$register_fanout_limit - 1}]
-
-proc load_location {load} {
-    set box [[lindex $load 0] getBBox]
-    return [list [$box xCenter] [$box yCenter]]
-}
-
-proc centre_of {loads} {
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-        lassign [load_location $load] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
-    return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
-}
-
-# Split loads into groups of at most the limit, halving along the longer side of their bounding box
-proc split_loads {loads limit} {
-    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
-    if {$groups <= 1} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads {lindex [load_location $load] 0}]
-    set ys [lmap load $loads {lindex [load_location $load] 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed [lmap load $loads {list [lindex [load_location $load] $axis] $load}]
-    set sorted [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
-    set cut [expr {int(round([llength $loads] * double($groups / 2) / $groups))}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-        [split_loads [lrange $sorted $cut end] $limit]]
-}
 
 proc connect_load {load net} {
     set term [lindex $load 0]
@@ -136,6 +106,38 @@ proc remove_tree_cell {inst} {
     odb::dbInst_destroy $inst
 }
 
+# Whether the reset synchroniser's output is in a register's next-state logic, which ends at registers and ports
+proc reads_reset {register} {
+    set seen [dict create]
+    set nets [list [[$register findITerm D] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {
+                continue
+            }
+            set driver [$term getInst]
+            if {[[$driver getMaster] findMTerm CLK] ne "NULL"} {
+                if {[string match *reset_sync/second_stage* [$driver getName]]} {
+                    return 1
+                }
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Registers are scan flops of any drive strength
 proc scan_flops {} {
     global block clock_gate
@@ -167,8 +169,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             continue
         }
         # Copies of a register without reset would power up apart (specification, section Registers that the flow
-        # may clone), so such a register stops the stage. Synthesis names a register with a synchronous reset $_SDFF*.
-        if {[regexp {\$_DFFE?_} [$register getName]]} {
+        # may clone), so such a register stops the stage. Synthesis names a register $_SDFF* also where it takes a
+        # data bit for the reset of a decoder, so the reset synchroniser must be in its next-state logic.
+        if {[regexp {\$_DFFE?_} [$register getName]] || ![reads_reset $register]} {
             error "[$register getName] drives [llength $loads] loads and has no reset: give it one in the RTL"
         }
         puts "Cloning [$register getName]: [llength $loads] loads"
@@ -189,6 +192,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 puts "Register clones: $total_clones"
+
+# Clones share their register's tie cells, so the tied pins are grouped again
+share_ties $tie_fanout_limit
 
 # Buffer the new nets, and size along the paths that they slowed
 # repair_design buffers for slew and fanout only; one setup pass on the worst paths restores the drive

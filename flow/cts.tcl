@@ -35,7 +35,7 @@ puts "SRAM clock gates taken off the tree: [dict size $sram_gates]"
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-    -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
+    -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

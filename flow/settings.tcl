@@ -65,6 +65,8 @@ set sram_strap_offset 4.0
 
 # Placement
 set placement_density 0.62
+# Tied pins to a tie cell, within the library's fanout limit
+set tie_fanout_limit 8
 set port_buffer sg13g2_buf_4
 set placement_layer_adjustment 0.3
 
@@ -78,6 +80,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A sink cluster drives at most 8 registers within 60 um
+set cts_sink_buffer sg13g2_buf_4
 # Each SRAM clock leads its bank registers, since the SRAM's input hold times exceed a register's
 # clock-to-output (architecture, Power grid and clock tree).
 set sram_clock_advance 0.7

@@ -366,6 +366,7 @@ module meghna_sfd #(
     logic [18:0]                 result_reference_im;
     logic [31:0]                 result_noise_sample;
     logic [2:0]                  result_carrier;
+    logic [7:0]                  result_select;
     logic [23:0]                 result_position;
     logic                        result_tracking;
     logic                        result_estimate_valid;
@@ -517,6 +518,7 @@ module meghna_sfd #(
         .result_reference_im   (result_reference_im),
         .result_noise_sample   (result_noise_sample),
         .result_carrier        (result_carrier),
+        .result_select         (result_select),
         .result_position       (result_position),
         .result_tracking       (result_tracking),
         .result_estimate_valid (result_estimate_valid),
@@ -617,7 +619,7 @@ module meghna_sfd #(
         .result_bin             (result_bin),
         .result_reference_re    (result_reference_re),
         .result_reference_im    (result_reference_im),
-        .result_carrier         (result_carrier),
+        .result_select          (result_select),
         .result_position        (result_position),
         .result_tracking        (result_tracking),
         .result_estimate_valid  (result_estimate_valid),
@@ -671,7 +673,7 @@ module meghna_sfd #(
         .start_choice             (start_choice),
         .result_early             (result_early),
         .result_ahead             (result_ahead),
-        .result_carrier           (result_carrier),
+        .result_select            (result_select),
         .result_noise_sample      (result_noise_sample),
         .decision_estimate_load   (decision_estimate_load),
         .decision_estimate_update (decision_estimate_update),
@@ -694,7 +696,7 @@ module meghna_sfd #(
         .result_best_lane         (result_best_lane),
         .result_valid             (result_valid),
         .result_hit               (result_hit),
-        .result_carrier           (result_carrier),
+        .result_select            (result_select),
         .result_position          (result_position),
         .result_tracking          (result_tracking),
         .result_estimate_valid    (result_estimate_valid),

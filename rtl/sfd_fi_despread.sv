@@ -323,7 +323,7 @@ module sfd_fi_despread (
     end
 
     always_ff @(posedge word_clock) begin
-        if (accept) begin
+        if (accept && !reset) begin
             word_window <= following_window;
             word_phase <= following_phase;
             word_ending <= ~following_next_chip;
@@ -349,7 +349,7 @@ module sfd_fi_despread (
     end
 
     always_ff @(posedge word_clock) begin
-        if (!accept) begin
+        if (!accept || reset) begin
             chip_count <= 5'd0;
         end else if (chip_complete) begin
             chip_count <= chip_count + 5'd1;
@@ -402,21 +402,28 @@ module sfd_fi_despread (
     end
 
     // Swap the parts after the first turn step, so that each turn multiplier reads fixed registers
-    // The gate opens on a completion or in step 0, which never meet, since chips complete at least three cycles
-    // apart. The parts are therefore selected by the completion, a net, and not by step[0], which would otherwise
-    // drive about 100 loads and be cloned.
+    // The gate opens on a completion, in step 0 and in reset. A completion and step 0 never meet, since chips
+    // complete at least three cycles apart. The parts are therefore selected by the completion, a net, and not by
+    // step[0], which would otherwise drive about 100 loads and be cloned.
     sfd_clock_gate chip_gate (
         .clk         (clk),
-        .enable      (chip_complete | step[0]),
+        .enable      (chip_complete | step[0] | reset),
         .test_enable (scan_enable),
         .gated_clock (chip_clock)
     );
 
     always_ff @(posedge chip_clock) begin
+        if (reset) begin
+            chip_turn_re <= 10'sd0;
+        end else if (chip_complete) begin
+            chip_turn_re <= turn_re;
+        end
+    end
+
+    always_ff @(posedge chip_clock) begin
         if (chip_complete) begin
             chip_re <= ending_re;
             chip_im <= ending_im;
-            chip_turn_re <= turn_re;
             chip_turn_im <= turn_im;
             chip_turn_im_negated <= -turn_im;
         end else begin

@@ -13,7 +13,7 @@ module sfd_noise_est (
 
     input  logic             result_early,
     input  logic             result_ahead,
-    input  logic [2:0]       result_carrier,
+    input  logic [7:0]       result_select,
     input  logic [31:0]      result_noise_sample,
     input  logic             decision_estimate_load,
     input  logic             decision_estimate_update,
@@ -24,19 +24,23 @@ module sfd_noise_est (
     output logic             job_estimate_valid
 );
 
-    // Decode the deciding carrier two cycles before the decision
+    // Take the deciding carrier two cycles before the decision
     logic       select_clock;
     logic [7:0] decision_select;
 
     sfd_clock_gate select_clock_gate (
         .clk         (clk),
-        .enable      (result_early),
+        .enable      (result_early | reset),
         .test_enable (scan_enable),
         .gated_clock (select_clock)
     );
 
     always_ff @(posedge select_clock) begin
-        decision_select <= 8'd1 << result_carrier;
+        if (reset) begin
+            decision_select <= 8'd0;
+        end else begin
+            decision_select <= result_select;
+        end
     end
 
     // Move the estimate a sixteenth of the way to the sample, in the cycle before the decision

@@ -31,6 +31,7 @@ module sfd_power_det #(
     output logic [18:0]            result_reference_im,
     output logic [31:0]            result_noise_sample,
     output logic [2:0]             result_carrier,
+    output logic [7:0]             result_select,
     output logic [23:0]            result_position,
     output logic                   result_tracking,
     output logic                   result_estimate_valid,
@@ -51,6 +52,7 @@ module sfd_power_det #(
     logic               start_estimate_valid;
 
     logic [2:0]         block_carrier;
+    logic [7:0]         block_select;
     logic [23:0]        block_position;
     logic               block_tracking;
     logic [35:0]        block_threshold;
@@ -196,9 +198,11 @@ module sfd_power_det #(
     always_ff @(posedge block_clock) begin
         if (reset) begin
             block_carrier <= 3'd0;
+            block_select <= 8'd0;
             block_tracking <= 1'b0;
         end else begin
             block_carrier <= start_carrier;
+            block_select <= 8'd1 << start_carrier;
             block_tracking <= start_tracking;
         end
     end
@@ -451,6 +455,7 @@ module sfd_power_det #(
     assign result_reference_im = hit ? best_im : 19'd0;
     assign result_noise_sample = noise_sum[34:3];
     assign result_carrier = block_carrier;
+    assign result_select = block_select;
     assign result_position = block_position;
     assign result_tracking = block_tracking;
     assign result_estimate_valid = block_estimate_valid;

@@ -277,14 +277,21 @@ module sfd_rotator #(
     // Take the segment sum
     sfd_clock_gate serial_gate (
         .clk         (clk),
-        .enable      (ready),
+        .enable      (ready | reset),
         .test_enable (scan_enable),
         .gated_clock (serial_clock)
     );
 
     always_ff @(posedge serial_clock) begin
+        if (reset) begin
+            serial_segment <= 6'd0;
+        end else begin
+            serial_segment <= 6'd1 << segment;
+        end
+    end
+
+    always_ff @(posedge serial_clock) begin
         serial_select <= holding_take;
-        serial_segment <= 6'd1 << segment;
         serial_re <= holding_re[pointer];
         serial_im <= holding_im[pointer];
     end

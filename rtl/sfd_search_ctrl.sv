@@ -32,7 +32,7 @@ module sfd_search_ctrl #(
     input  logic [2:0]       result_bin,
     input  logic [18:0]      result_reference_re,
     input  logic [18:0]      result_reference_im,
-    input  logic [2:0]       result_carrier,
+    input  logic [7:0]       result_select,
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
     input  logic             result_estimate_valid,
@@ -412,9 +412,9 @@ module sfd_search_ctrl #(
 
     assign ahead_position = result_position + 24'(result_best_lane);
 
-    // Decode the deciding carrier in every cycle, since it stands from the block's last word on
+    // Take the deciding carrier in every cycle, since it stands from the block's last word on
     always_ff @(posedge clk) begin
-        early_select <= 8'd1 << result_carrier;
+        early_select <= result_select;
     end
 
     sfd_clock_gate early_clock_gate (

@@ -14,7 +14,7 @@ module sfd_tracker (
     input  logic [3:0]       result_best_lane,
     input  logic             result_valid,
     input  logic             result_hit,
-    input  logic [2:0]       result_carrier,
+    input  logic [7:0]       result_select,
     input  logic [23:0]      result_position,
     input  logic             result_tracking,
     input  logic             result_estimate_valid,
@@ -88,14 +88,21 @@ module sfd_tracker (
     // The best lane stands from the last power compare on, so only the hit is still unknown.
     sfd_clock_gate detected_clock_gate (
         .clk         (clk),
-        .enable      (result_ahead),
+        .enable      (result_ahead | reset),
         .test_enable (scan_enable),
         .gated_clock (detected_clock)
     );
 
     always_ff @(posedge detected_clock) begin
         detected_position <= result_position + 24'(result_best_lane);
-        decision_select <= 8'd1 << result_carrier;
+    end
+
+    always_ff @(posedge detected_clock) begin
+        if (reset) begin
+            decision_select <= 8'd0;
+        end else begin
+            decision_select <= result_select;
+        end
     end
 
     // Form the next expected position with the SF_LENGTH of the decision cycle, which the search controller selects
