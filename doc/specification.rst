@@ -115,10 +115,16 @@ The flow's clone stage copies every register whose output drives more than 24 lo
 drives more than the register fanout limit of 24. Copies of a register without a reset power up in states of their own, so that their loads could see different
 carriers or selects until the register is first written, which the RTL, with one register, never does. Every register
 that drives more than 24 loads after synthesis therefore takes the core domain's synchronous reset. The registers below
-had none before; each resets to 0. In the power detector's fetch registers, only bit 16 of each part takes the reset,
-since the other bits drive fewer loads, and a reset on all 114 bits would take the starting utilization over 53%. Where a register sits behind a clock gate, the gate's enable also takes
-the reset, so that the register sees a clock edge in reset. The clone stage stops on any register without reset that it
-would copy.
+had none before; each resets to 0, except ``word_negate``, which resets to the first word's 1111. In the power
+detector's fetch registers, only bit 16 of each part takes the reset, since the other bits drive fewer loads, and a
+reset on all 114 bits would take the starting utilization over 53%. Where a register sits behind a clock gate, the
+gate's enable also takes the reset, so that the register sees a clock edge in reset.
+
+The copies of a register drive only loads outside the next-state logic of the registers that the stage copies;
+loads in that logic stay on the register itself. The clone stage stops on any register without reset that it would
+copy. It asks for both a synchronous reset in the
+register's synthesized name (``$_SDFF*``) and the reset synchroniser's output in its next-state logic, since synthesis
+also names a one-hot decoder ``$_SDFF*`` when it takes one bit of the decoded value for a reset.
 
 .. list-table::
    :header-rows: 1
@@ -136,26 +142,37 @@ would copy.
      - ``partial_first``, ``partial_boundary``
      - ``partial_gate``
    * - ``sfd_fi_despread``
-     - ``turned``; ``word_ends``; ``residual_re``, ``residual_im``
-     - ``operand_gate``; ``word_gate``; ``residual_gate``
+     - ``turned``; ``word_ends``, ``word_negate``, ``chip_count``; ``chip_turn_re``; ``residual_re``, ``residual_im``
+     - ``operand_gate``; ``word_gate``; ``chip_gate``; ``residual_gate``
    * - ``sfd_fht32`` (each stage)
      - ``out_value``, ``out_index``
      - ``stage_gate``
    * - ``sfd_ingress``
      - ``input_carrier``, ``input_symbol``
      - ``input_clock_gate``
+   * - ``sfd_noise_est``
+     - ``decision_select``
+     - ``select_clock_gate``
    * - ``sfd_power_det``
-     - ``block_carrier`` (``result_carrier``), ``block_tracking`` (``result_tracking``); ``fetch_re``, ``fetch_im`` (bit 16 of each part);
-       ``power_first``, ``power_noise``
+     - ``block_carrier`` (``result_carrier``), ``block_select`` (``result_select``), ``block_tracking``
+       (``result_tracking``); ``fetch_re``, ``fetch_im`` (bit 16 of each part); ``power_first``, ``power_noise``
      - ``block_gate``; ``fetch_gate``; ``power_gate``
    * - ``sfd_ref_gen``
      - ``word_first``, ``window_reference``, ``window_inside``
      - ``window_gate``
+   * - ``sfd_rotator``
+     - ``serial_segment``
+     - ``serial_gate``
    * - ``sfd_search_ctrl``
      - ``decision_select``, ``prior_write``; ``decision_write``; ``job_carrier``
      - ``early_clock_gate``; ``ahead_clock_gate``; ``descriptor_clock_gate``
+   * - ``sfd_tracker``
+     - ``decision_select``
+     - ``detected_clock_gate``
 
-The other registers that the flow clones already had a reset. Registers without a reset that share one of these clock
+The power detector's ``result_select`` is a one-hot copy of ``result_carrier``, loaded with it. The tracker, the noise
+estimate and the search controller take their carrier selects from it rather than decoding ``result_carrier``, which
+therefore drives fewer than 24 loads and is not cloned. The other registers that the flow clones already had a reset. Registers without a reset that share one of these clock
 gates load in reset whatever their inputs hold, which is harmless, since none of them is read before it is written.
 
 Modes
@@ -737,14 +754,23 @@ runs of the bench. The outline stays as frozen.
      - ``9bcad09``
      - ``test=decisions``: a DETECT decided in the start cycle of the carrier's next acquisition block put every
        tracking block N symbols late, so that each missed
+   * - the tracker's and the noise estimate's carrier selects, the rotator's ``serial_segment`` and the FI
+       despreader's ``word_negate``, ``chip_count`` and ``chip_turn_re`` take the core reset; the power detector
+       keeps a one-hot copy of the carrier (``result_select``), which the tracker, the noise estimate and the search
+       controller take in place of decoding ``result_carrier`` (section Registers that the flow may clone)
+     - ``76c4512``
+     - these registers drove more than 24 loads without a reset, and the clone stage, which took synthesis's name
+       ``$_SDFF*`` of a one-hot decoder for a reset, copied them; with ``result_carrier`` cloned as well, sign-off
+       ``rtl`` left 6,071 registers of the clone stage's database of ``5528ae9`` unproved, and with its three copies
+       merged back it passed
 
 The changes up to ``67e93fe`` took synthesis to 73,559 standard cells without its buffers (11,107 flip-flops) and
 1,110,948 um2, against 72,959 and 1,106,035 um2 at the freeze, and the floorplan stage counted 1,203,267 um2 of
 standard cells, a starting utilization of 52.9% in the frozen core. With every change in the table and the two
-restructurings below, synthesis gives 82,473 standard cells without its buffers (12,987 flip-flops) and 1,268,733 um2:
-the FI despreader grows from 5,424 to 10,374 cells and the FI transform from 2,809 to 4,080 for the three hypotheses,
-and the search controller from 15,527 to 18,151 for the pending FI job of each carrier. The floorplan stage then counts
-1,374,693 um2 of standard cells, a starting utilization of 57.6% in the frozen core, above the 53% that fixed the
+restructurings below, synthesis gives 82,412 standard cells without its buffers (12,995 flip-flops) and 1,269,909 um2:
+the FI despreader grows from 5,424 to 10,190 cells and the FI transform from 2,809 to 4,080 for the three hypotheses,
+and the search controller from 15,527 to 18,383 for the pending FI job of each carrier. The floorplan stage then counts
+1,375,923 um2 of standard cells, a starting utilization of 57.6% in the frozen core, above the 53% that fixed the
 outline. The floorplan check holds it at or below a ceiling of 58%.
 
 Two restructurings for timing change no result: the FI despreader adds the first projection term after its select,

@@ -181,10 +181,13 @@ the final design after the GDS, and writes a PASS or FAIL line for each to ``bui
        synchroniser first stage
      - stops the stage with an error
    * - ``flow/clone.tcl`` (before each copy)
-     - every register that the stage copies has a synchronous reset from synthesis (``$_SDFF*`` in its name), so
-       that its copies start equal (specification, section Registers that the flow may clone)
-     - stops the stage with an error; seen once on the placed database of ``f12c9b2``, whose RTL gave
-       ``bank_mux/centre_select_pair`` no reset (no make target)
+     - every register that the stage copies has a synchronous reset from synthesis (``$_SDFF*`` in its name) and
+       the reset synchroniser's output in its next-state logic, so that its copies start equal (specification,
+       section Registers that the flow may clone)
+     - stops the stage with an error; seen on the placed database of ``f12c9b2``, whose RTL gave
+       ``bank_mux/centre_select_pair`` no reset, and on the placed database of ``5528ae9``, where it stopped at
+       ``fi_despread/chip_count[3]``, a register without reset that synthesis had named ``$_SDFFE_PN0P_`` (no make
+       target)
    * - ``scripts/scan_shift.py``
      - a random pattern and 0011 shifted through all 8 chains of the final netlist in Verilator at the 40 ns shift
        period, every bit checked at ``scan_out``

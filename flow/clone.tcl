@@ -24,30 +24,82 @@ proc connect_load {load net} {
     $term connect $net
 }
 
-# Clone one register so that it and its copies each drive one group of loads. Ports stay where they are
-# and count in the register's own group.
-proc clone_register {register loads} {
+# Loads in the next-state logic of the registers that a pass copies, which stay on the registers themselves
+# Sign-off's rtl check left copies without partner where other copies fed their next state (on the clone stage's
+# databases of 5528ae9 and 76c4512, where copies of result_carrier fed the carrier decoders and copies of
+# read_select the read select's own shift), so copies drive only loads outside that logic.
+proc next_state_cells {registers} {
+    set cells [dict create]
+    set seen [dict create]
+    set nets [lmap register $registers {[$register findITerm D] getNet}]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {
+                continue
+            }
+            set driver [$term getInst]
+            if {[[$driver getMaster] findMTerm CLK] ne "NULL" || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            dict set cells [$driver getName] 1
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    foreach register $registers {
+        dict set cells [$register getName] 1
+    }
+    return $cells
+}
+
+# Clone one register so that it and its copies each drive one group of loads. Ports and the loads in the next
+# state of registers that the pass copies stay on the register and count in its own group.
+proc clone_register {register loads held_cells} {
     global block functional_fanout_limit inverter_master
     set name [$register getName]
     set output_net [[$register findITerm Q] getNet]
     set ports [lsearch -all -inline -index 0 -glob $loads *dbBTerm*]
-    set pins [lsearch -all -inline -index 0 -not -glob $loads *dbBTerm*]
+    set pins {}
+    set held {}
+    foreach load [lsearch -all -inline -index 0 -not -glob $loads *dbBTerm*] {
+        if {[dict exists $held_cells [[[lindex $load 0] getInst] getName]]} {
+            lappend held $load
+        } else {
+            lappend pins $load
+        }
+    }
+    set own [expr {[llength $ports] + [llength $held]}]
 
-    # The register keeps the group nearest to it, less one place for each port
+    # The register keeps the group nearest to it, less one place for each port and held load, or no group where
+    # none fits beside them
     set groups [split_loads $pins $functional_fanout_limit]
     set box [$register getBBox]
     set register_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set register_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set kept 0
+    set kept [expr {[llength $held] > 0 ? -1 : 0}]
     set nearest 1e18
     for {set i 0} {$i < [llength $groups]} {incr i} {
         lassign [centre_of [lindex $groups $i]] x y
         set distance [expr {hypot($x - $register_x, $y - $register_y)}]
-        if {$distance < $nearest && [llength [lindex $groups $i]] + [llength $ports] <= $functional_fanout_limit} {
+        if {$distance < $nearest && [llength [lindex $groups $i]] + $own <= $functional_fanout_limit} {
             set nearest $distance
             set kept $i
         }
     }
+    if {$kept < 0} {
+        lappend groups {}
+        set kept [expr {[llength $groups] - 1}]
+    }
+    lset groups $kept [concat [lindex $groups $kept] $held]
 
     for {set i 0} {$i < [llength $groups]} {incr i} {
         set group [lindex $groups $i]
@@ -154,15 +206,20 @@ proc scan_flops {} {
 set inverter_master [[ord::get_db] findMaster sg13g2_inv_1]
 set total_clones 0
 for {set pass 1} {$pass <= 3} {incr pass} {
-    set registers [scan_flops]
+    set registers {}
+    foreach register [scan_flops] {
+        set tree_cells {}
+        set port_cells {}
+        if {[llength [tree_loads [[$register findITerm Q] getNet] 0]] > $functional_fanout_limit} {
+            lappend registers $register
+        }
+    }
+    set held_cells [next_state_cells $registers]
     set clones 0
     foreach register $registers {
         set tree_cells {}
         set port_cells {}
         set loads [tree_loads [[$register findITerm Q] getNet] 0]
-        if {[llength $loads] <= $functional_fanout_limit} {
-            continue
-        }
         set clock_loads [lsearch -all -inline -glob [lmap load $loads {[[lindex $load 0] getMTerm] getName}] *CLK]
         if {[llength $clock_loads] > 0} {
             puts "Kept [$register getName]: it clocks other cells"
@@ -175,7 +232,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             error "[$register getName] drives [llength $loads] loads and has no reset: give it one in the RTL"
         }
         puts "Cloning [$register getName]: [llength $loads] loads"
-        incr clones [clone_register $register $loads]
+        incr clones [clone_register $register $loads $held_cells]
         # Remove the cells in name order. Sorting the object handles would order them by memory address, which
         # changes from run to run and with it the ids and nets that the clones get.
         foreach name [lsort -unique [lmap inst $tree_cells {$inst getName}]] {

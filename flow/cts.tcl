@@ -359,6 +359,100 @@ for {set i 0} {$i < $axi_delay_cells_max} {incr i} {
 # Port budgets follow the tree
 constrain_tree
 
+# Scan chains taken leaf by leaf
+# Two flops in a row on different leaf nets shift across the leaves' skew and most need hold cells. Each chain keeps
+# its flops and both its ends, and takes the flops of one leaf net together, in the order of the leaf's first flop
+# on the chain; the groups of the end flops' leaves stay at the ends.
+proc scan_data_driver {flop} {
+    set driver [[[$flop findITerm SCD] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+        return "NULL"
+    }
+    return [$driver getInst]
+}
+
+proc scan_successor {flop} {
+    set net [[$flop findITerm Q] getNet]
+    if {$net ne "NULL"} {
+        foreach term [$net getITerms] {
+            if {[[$term getMTerm] getName] eq "SCD"} {
+                return [$term getInst]
+            }
+        }
+    }
+    return "NULL"
+}
+
+proc leaf_of {flop} {
+    return [[[$flop findITerm CLK] getNet] getName]
+}
+
+proc leaf_changes {chain} {
+    set changes 0
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        if {[leaf_of [lindex $chain $i]] ne [leaf_of [lindex $chain [expr {$i - 1}]]]} {
+            incr changes
+        }
+    }
+    return $changes
+}
+
+set scan_heads {}
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [[$inst getMaster] getName] eq $clock_gate} {
+        continue
+    }
+    incr scan_flop_count
+    if {[scan_data_driver $inst] eq "NULL"} {
+        lappend scan_heads $inst
+    }
+}
+set chained 0
+set changes_before 0
+set changes_after 0
+foreach head [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $scan_heads] {
+    set chain [list $head]
+    for {set flop [scan_successor $head]} {$flop ne "NULL"} {set flop [scan_successor $flop]} {
+        lappend chain $flop
+    }
+    incr chained [llength $chain]
+    incr changes_before [leaf_changes $chain]
+    if {[llength $chain] < 4} {
+        incr changes_after [leaf_changes $chain]
+        continue
+    }
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set groups [dict create]
+    foreach flop [lrange $chain 1 end-1] {
+        dict lappend groups [leaf_of $flop] $flop
+    }
+    set leaves [dict keys $groups]
+    foreach {leaf place} [list [leaf_of $last] end [leaf_of $first] 0] {
+        set index [lsearch -exact $leaves $leaf]
+        if {$index >= 0} {
+            set leaves [linsert [lreplace $leaves $index $index] $place $leaf]
+        }
+    }
+    set order [list $first]
+    foreach leaf $leaves {
+        lappend order {*}[dict get $groups $leaf]
+    }
+    lappend order $last
+    foreach flop [lrange $order 1 end] {
+        [$flop findITerm SCD] disconnect
+    }
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        [[lindex $order $i] findITerm SCD] connect [[[lindex $order [expr {$i - 1}]] findITerm Q] getNet]
+    }
+    incr changes_after [leaf_changes $order]
+}
+if {$chained != $scan_flop_count} {
+    error "$chained flops traced on [llength $scan_heads] chains, $scan_flop_count scan flops"
+}
+puts "Scan chains: [llength $scan_heads], $chained flops, leaf changes $changes_before before and $changes_after after"
+
 # Legalize the tree, then repair from placement parasitics
 detailed_placement
 estimate_parasitics -placement
