@@ -1,7 +1,7 @@
 # Meghna-SFD final views
 
 source flow/open.tcl
-open_design $build_dir/settle/settle.odb
+open_design $build_dir/match/match.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
