@@ -74,10 +74,21 @@ proc crossing_mean {clock} {
 set difference [expr {[crossing_mean axi_clk] - [crossing_mean clk]}]
 puts [format "AXI crossing registers %.3f ns after the core's at slow" $difference]
 
-# The delay chain at the AXI tree's root, from the port
+# The delay chain at the AXI tree's root, from the port (insert_buffer numbers the names of its cells)
 set chain {}
-for {set i 0} {[set cell [$block findInst axi_clock_delay$i]] ne "NULL"} {incr i} {
-    lappend chain $cell
+set net [[$block findBTerm axi_clk] getNet]
+while {1} {
+    set next "NULL"
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match axi_clock_delay* [[$term getInst] getName]]} {
+            set next [$term getInst]
+        }
+    }
+    if {$next eq "NULL"} {
+        break
+    }
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
 }
 if {[llength $chain] < 2} {
     error "The AXI tree has [llength $chain] delay cells at its root"
