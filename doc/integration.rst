@@ -9,15 +9,14 @@ of these blocks, one for each group of eight carriers, each in a slot with the c
 demodulators to its south. What the block does at its ports is given in the interface description, and its behaviour in
 the specification.
 
-The hand-off views named here are those of release 1.1, the whole run of ``103e874`` (Back end to GDS, section Whole
-run of 103e874): ``meghna_sfd.gds``, the abstract ``meghna_sfd.lef``, the timing models ``meghna_sfd_slow.lib`` and
-``meghna_sfd_fast.lib``, the netlist ``meghna_sfd.v`` and the functional constraints (section Functional
-constraints). That run is signed off. Its outline, pins and supply straps come from floorplan and power
-grid scripts that have not changed since the whole run of ``72c0d18`` (same section title), so the tables of those
-still hold. The other tables that name ``72c0d18`` give that run's figures. The static IR drop, the insertion delays
-and the models' margins are those of ``103e874``. The whole run of ``bfb7de8``, which lays out the repairs after
-release 1.1 in the same outline, is not signed off (its ``rtl`` check is open and the own clock report fails on
-utilization), so its views are not described here; its static IR drop was 0.12% at sign-off.
+The hand-off views named here are those of the whole run of ``c9099b5`` (Back end to GDS, section Whole run of
+c9099b5), which lays out the repairs after release 1.1 in the frozen outline and is signed off: ``meghna_sfd.gds``,
+the abstract ``meghna_sfd.lef``, the timing models ``meghna_sfd_slow.lib`` and ``meghna_sfd_fast.lib``, the netlist
+``meghna_sfd.v`` and the functional constraints (section Functional constraints). Its outline, pins and supply straps
+come from floorplan and power grid scripts that have not changed since the whole run of ``72c0d18`` (same section
+title), so the tables of those still hold. The other tables that name a run give that run's figures: the insertion
+delays and the models' margins are those of release 1.1, the whole run of ``103e874``, and were not measured again.
+The static IR drop of the whole run of ``c9099b5`` was 0.10% at sign-off.
 
 Outline and origin
 ------------------
@@ -498,9 +497,10 @@ Scan
 ----
 
 Every flip-flop of the block is a scan flip-flop on one of 8 chains, and each chain stays within one clock domain. The
-clock gates take ``scan_en`` on their test enable. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+clock gates take ``scan_en`` on their test enable. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Along a chain
+the flip-flops of one clock leaf follow each other, so that few shift paths cross a leaf's skew.
 
-.. list-table:: Scan chains, stitch stage of the whole run of 72c0d18
+.. list-table:: Scan chains of the whole run of c9099b5
    :header-rows: 1
 
    * - chain
@@ -509,12 +509,12 @@ clock gates take ``scan_en`` on their test enable. Chain i runs from ``scan_in[i
    * - 0
      - ``axi_clk``
      - 316
-   * - 1, 3, 4, 5, 7
+   * - 1, 2, 3, 5, 6, 7
      - ``clk``
-     - 1,589 each
-   * - 2, 6
+     - 1,866 each
+   * - 4
      - ``clk``
-     - 1,588 each
+     - 1,867
 
 .. list-table:: Modes (specification, section Modes)
    :header-rows: 1

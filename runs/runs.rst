@@ -333,3 +333,42 @@ sign-off command writes it, and no file of the project edits it.
      - 0
      -
      - 92,411 um2 less cell area at cloning; not taken into the flow
+   * - `Repairs after release 1.1 <backend.rst>`_, rtl probes
+     - scratch copies of the clone stage's databases of ``5528ae9`` and ``76c4512``, each with copies merged back,
+       pins moved or registers renamed
+     - sign-off ``rtl`` alone
+     -
+     -
+     -
+     -
+     -
+     - passes once the copies feed no next-state logic of copied registers
+   * - `Repairs after release 1.1 <backend.rst>`_, two builds
+     - ``76c4512`` with shared tie cells, at 8 threads with ``sg13g2_buf_4`` sink clusters and at 6 threads without
+     - global routing
+     - -0.208 and -0.105
+     - -0.208 and -0.223
+     - +0.041 and +0.069
+     - 0
+     -
+     - 61.6% and 61.8% standard-cell fill after global routing; ``rtl`` fails on the clone stage's database
+   * - `Repairs after release 1.1 <backend.rst>`_, probe
+     - the clock tree stage of ``2a4113a`` (scan chains taken leaf by leaf) on a copy of the stitched database of
+       ``76c4512``, 6 threads
+     - clock trees
+     - +0.048
+     - 0
+     - +0.097
+     -
+     -
+     - 2,201 hold buffers against 3,489; 60.3% standard-cell fill
+   * - `Repairs after release 1.1 <backend.rst>`_, whole run
+     - ``c9099b5``: ``make signoff THREADS=8 RECORD=1`` in a clean checkout of ``2a4113a`` with synthesis through
+       placement copied from a build of ``76c4512``, run again after the checkout moved to ``c9099b5`` (match stage)
+     - sign-off: SIGNOFF PASS, 29 passed; every own check passes; sign-off's slack figures
+     - +0.055
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 82,412 cells (87,366 by sign-off's count); 57.6% at the floorplan, 61.1% standard-cell fill at the end
