@@ -129,8 +129,8 @@ flow and its records stand:
   copied registers).
 - The register skew leans on the eco stage: the routed clock tree reads 0.574 ns at the first extraction, and the
   908 changes of round 0 and the 148 of round 1 bring it to 0.291 ns at round 2's extraction.
-- `make read-views` reads the hand-off views back under a small top at each corner; it passed on the views of the
-  whole run of `bfb7de8`, and its result on those of `c9099b5` is in the record of that run.
+- `make read-views` read the hand-off views of the whole run of `c9099b5` back at both corners and passed: every port
+  has its pin and arcs, and the hand-off SDC read on its own gives the project's port slacks within 0.0001 ns.
 - The flow's buffer-chain removal was judged on one database: it takes out `rebuffer` cells only, and it counts
   0.15 ns of hold for each removed buffer rather than timing each removal.
 - The bench's twelve runs take about 28 s of simulation together on an idle machine, against sign-off's 40 s; a loaded
